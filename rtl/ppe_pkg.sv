@@ -52,4 +52,29 @@ package ppe_pkg;
   localparam int COUNTER_ENTRIES = 3;
   localparam int POLICER_ENTRIES = 4;
 
+  // token entries
+  typedef struct packed {
+    logic               valid;
+    logic [INDEX_W-1:0] index;
+    logic [ENTRY_W-1:0] value;
+  } write_entry_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic [INDEX_W-1:0] index;
+    logic [2:0]         age;
+  } clear_entry_t;
+
+  // element 0 is the newest write
+  typedef struct packed {
+    logic                               present;
+    write_entry_t [COUNTER_ENTRIES-1:0] entry;
+    clear_entry_t                       clear;
+  } counter_token_t;
+
+  typedef struct packed {
+    logic                               present;
+    write_entry_t [POLICER_ENTRIES-1:0] entry;
+  } policer_token_t;
+
 endpackage

@@ -1,0 +1,79 @@
+{
+  "top": "redondo_ppe",
+  "files": [
+    "rtl/ppe_pkg.sv",
+    "rtl/ppe_sync.sv",
+    "rtl/ppe_reset_sync.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_bank.sv",
+    "rtl/ppe_line_ram.sv",
+    "rtl/ppe_ingress.sv",
+    "rtl/ppe_table.sv",
+    "rtl/ppe_refill.sv",
+    "rtl/ppe_engine.sv",
+    "rtl/ppe_delay_line.sv",
+    "rtl/ppe_egress.sv",
+    "rtl/ppe_control.sv",
+    "rtl/ppe_ring_node.sv",
+    "rtl/redondo_ppe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ppe_tb",
+    "files": [
+      "tb/ppe_model.sv",
+      "tb/ppe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ppe_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/redondo_ppe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
