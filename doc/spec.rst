@@ -1,0 +1,780 @@
+redondo_ppe specification
+=========================
+
+redondo_ppe is the stateful flow-update stage of one 200G port of the SmartNIC
+packet pipeline. The chip carries four instances, one per port. For every
+context the block hashes the 128-bit flow key to a 10-bit flow index, updates
+that flow's packet and byte counters and its policer, and writes the new counts
+and the policer color into the first beat. Every context leaves after the same
+number of cycles and in order, at up to one context every two cycles, which at
+1.0625 GHz is 531.25 million contexts per second. The block is implemented flat
+in ASAP7 with 22 SRAM macros.
+
+What is seen at the ports and registers, including the counter and policer
+rules, the register ring and the outcome of each collision, is specified in
+the interface specification. This document gives the structure that produces
+it, with the derivation of each size and margin.
+
+Names
+-----
+
+===========================  ==================================================
+Item                         Name
+===========================  ==================================================
+top module, sign-off level   ``redondo_ppe``
+clocks                       ``core_clk`` (1.0625 GHz, 941 ps), ``ring_clk``
+                             (100 MHz, asynchronous to ``core_clk``)
+resets                       ``core_rst_n``, ``ring_rst_n`` (active low,
+                             asynchronous at the port)
+modes                        ``func``, ``shift`` (``scan_en`` = 1,
+                             ``scan_mode`` = 1, both clocks at 100 MHz)
+sizing parameter             ``ENGINES`` (planned 8, allowed 6 to 10)
+bench figures                ``contexts_per_kcycle``, ``latency_longest``,
+                             ``latency_shortest``
+===========================  ==================================================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``ppe_ingress``
+     - input register, beat pairing and malformed-input drop, CRC-10 hash,
+       profile table lookup, context numbering, engine select, read requests
+       to both tables, delay-line write, dispatch with the history of the
+       previous four contexts
+   * - ``ppe_engine`` (``ENGINES`` copies)
+     - counter and policer read-modify-write for every ``ENGINES``-th
+       context, one token stage per table, counter clear
+   * - ``ppe_table`` (2 copies)
+     - eight bank wrappers, read crossbar (address register, bank select,
+       return registers, mux register, wire register), write register, table
+       initialization, counter snapshot read
+   * - ``ppe_delay_line``
+     - six 32x46 wrappers used as one 32 x 276 ring buffer, written every
+       cycle
+   * - ``ppe_egress``
+     - merge of counts and color into the delayed first beat, output
+       registers
+   * - ``ppe_control``
+     - core side of the register ring, profile table (16 entries), counter
+       read and clear, status counters
+   * - ``ppe_ring_node``
+     - ``ring_clk`` side of the ring, frame decode, command, status and result
+       registers, request and acknowledge handshake with ``ppe_control``
+   * - wrappers
+     - ``ppe_bank`` (fakeregfile_128x64), ``ppe_line_ram``
+       (fakeregfile_32x46), ``ppe_clock_gate`` (ICGx1_ASAP7_75t_R),
+       ``ppe_sync``, ``ppe_reset_sync``
+
+Every macro, clock gate and synchronizer is instantiated through its wrapper.
+The shipped Verilog models of the two macros do not match their LEF pins, so
+the project keeps models of its own on the LEF pins. In those models a read and
+a write of one row on the same edge return the old word, and the forwarding
+windows below rest on that.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the first beat is at the input port. Each stage
+below ends with the rising edge at the end of the cycle named.
+
+=======  ========================================================================
+Cycle    Stage
+=======  ========================================================================
+0        first beat into the input register, timestamp into its register under
+         the north pins
+1        hash of the key from the input register, index into the read request
+         registers of both tables, profile lookup, second beat into the input
+         register
+2        pairing decided, dispatch registers of the chosen engine loaded
+         (context n goes to engine n mod ``ENGINES``), address registers at the
+         banks loaded
+3        banks sample the read address
+4        return registers at the cluster
+5        crossbar mux register
+6        wire register
+7        engine data register, six cycles after the request register
+8        counter update in the counter-token holder, engine write register
+8, 9     policer refill for the bank value
+9        counter table write register
+10       policer update in the policer-token holder, engine write register,
+         counter macro write, engine results valid
+11       egress merge of the delayed first beat with counts and color, policer
+         table write register
+12       first beat at the output port, policer macro write
+13       second beat at the output port
+=======  ========================================================================
+
+The first-beat latency is 12 cycles for all contexts, one cycle under the
+target of 13. The spare cycle is held for placement. If placed timing needs it
+for the engine-to-egress distance or for a third refill cycle, it is spent for
+all contexts alike and the latency becomes 13 for each of them. In the second
+case the policer update moves to cycle 11 and the policer token grows to five
+entries (see `Forwarding windows`_).
+
+Lookups are made for each first beat in cycle 1, before pairing is known,
+because a read has no side effect. A dropped context is not dispatched. It
+takes no token and writes nothing.
+
+Throughput follows from the input rule. Accepted contexts start at least two
+cycles apart, each makes one read and one write in each table, and so a table
+is read in at most every other cycle and written in at most every other cycle.
+The sustained rate is therefore 500 contexts in 1,000 cycles, with no stall
+anywhere in the pipeline.
+
+Tables
+------
+
+Each table has eight banks of fakeregfile_128x64, which has one read port and
+one write port. Index bits 2:0 select the bank and bits 9:3 the row. Each
+table holds 1,024 entries of 64 bits. Because a table sees at most one read and
+one write every two cycles, its eight banks share one read address register and
+one write address and data register, with an enable for each bank. The write
+mask pins are tied high.
+
+=========  ==========  ====================================================
+Table      Bits        Field
+=========  ==========  ====================================================
+counter    23:0        packet count, wraps
+counter    63:24       byte count, wraps
+policer    27:0        bucket level, signed, 8 fraction bits, in bytes
+policer    59:28       last update time in timestamp ticks
+policer    63:60       profile number, informational only
+=========  ==========  ====================================================
+
+The read path has the same six registers for all sixteen banks: the address
+register at the banks, the macro's read register, the return register in
+the cluster, the mux register, the wire register and the engine data register.
+The bank read therefore takes six cycles from request register to data
+register for all banks, which meets the limit of six.
+
+After each core reset both tables are initialized in 128 cycles, all sixteen
+banks at once, row r in cycle r. Counter entries are written to zero. Policer
+entries are written with the largest level (``28'h7FFFFFF``), time 0 and
+profile 0. Each table raises its ``init_done`` at the edge that ends cycle 127,
+and the two are ANDed. A context is metered when ``init_done`` is high in its
+cycle 1. Contexts that are not metered update nothing, and initialization
+therefore never meets a context write. Ring
+commands wait for ``init_done`` and cannot meet it either.
+
+A counter read (snapshot) uses the counter table's read port in a cycle with no
+lookup. The entry returns through the normal read path, and any write to the
+same index that lands from the sample edge until the data returns replaces it.
+The snapshot is thus the entry as the last landed write left it.
+
+Delay line
+----------
+
+The delay line is six fakeregfile_32x46 macros side by side, used as one ring
+buffer of 32 rows by 276 bits. Each row holds a beat (256 bits), the metered
+flag and the context's engine as one-hot bits, so that the egress needs no
+decoder after the macro. At ``ENGINES`` = 10 that is 267 bits. Five macros give
+230 bits, which is too few, and six give 276. The line is written in each
+cycle, valid or not, at the end of cycle 3 after a wire stage, and read seven
+rows behind at the end of cycle 10, so that a first beat reaches the merge in
+cycle 11 and its second beat in cycle 12. The first-beat markers run in flops
+beside the line, and a core reset therefore drops every context in flight at
+once. Seven rows are well within the 32 of the smallest macro.
+
+Engines
+-------
+
+Context n goes to engine n mod ``ENGINES``, counting from 0 after each core
+reset. Each engine retires its context by the end of cycle 10, when its result
+registers hold the counts and the color, and keeps them for the merge in cycle
+11 until its next context.
+
+The next context of the same engine starts at least 2 x ``ENGINES`` cycles
+later. Each engine must retire its context within 2 x ``ENGINES`` cycles of
+cycle 0, and the dispatch registers of the next context are loaded in its
+cycle 2, which must come after retirement.
+
+=========  ===================  =============================  ==============
+ENGINES    Next context after   Retired by (12 or 13 latency)  Margin
+=========  ===================  =============================  ==============
+6          12 cycles            10 or 11                       2 or 1
+8          16 cycles            10 or 11                       6 or 5
+10         20 cycles            10 or 11                       10 or 9
+=========  ===================  =============================  ==============
+
+Every value from 6 to 10 keeps the throughput and the latency. ``ENGINES``
+moves only the area and the length of the token ring, and is set after trial
+synthesis.
+
+Tokens and forwarding
+---------------------
+
+Token ring
+~~~~~~~~~~
+
+There is one token per table. It is at the engine whose context is next in
+context order, and engine e passes it to engine (e + 1) mod ``ENGINES``. After
+reset both tokens are at engine 0 with all entries invalid. A hop takes two
+cycles. The holder computes in one cycle from its token-in register to its
+token-out register, and the token travels to the next engine's token-in
+register in the second. Every context, metered or not, takes the token and
+passes it on, and all entries age by one holder at each pass.
+
+The token always arrives in time. The holder of context n computes the counter
+update in cycle t(n) + 8, and the next engine has the token in cycle
+t(n) + 10. Context n + 1 starts no earlier than t(n) + 2 and needs the token in
+its cycle 8, which is no earlier than t(n) + 10. The policer token works the
+same way two cycles later. An engine that receives a token before its context
+is ready holds it. The latency therefore never depends on the flow mix.
+
+Forwarding windows
+~~~~~~~~~~~~~~~~~~
+
+A write by context i is still in flight for a later context j when j's bank
+read is sampled no later than the edge on which i's write lands, because a read
+and a write of one row on the same edge return the old word. Reads are sampled
+at the end of cycle 3, counter writes land at the end of cycle 10 and policer
+writes at the end of cycle 12.
+
+=====================  ===============  =========================  =========
+Token                  Write lands      In flight while            Entries
+=====================  ===============  =========================  =========
+counter                end of 10        t(j) - t(i) <= 7           3
+policer                end of 12        t(j) - t(i) <= 9           4
+policer, latency 13    end of 13        t(j) - t(i) <= 10          5
+=====================  ===============  =========================  =========
+
+With contexts at least two cycles apart, t(j) - t(i) >= 2 (j - i). The
+counter window of 7 cycles thus holds the writes of the last three contexts,
+the policer window of 9 the last four, and with the spare cycle spent 10 cycles
+hold five. Contexts further apart read the landed value from the bank.
+
+The holder takes the newest valid entry whose index equals its own. Failing
+that, a valid counter clear entry of its index gives zero. Failing both, it
+takes the bank data.
+
+Token width
+~~~~~~~~~~~
+
+A write entry holds valid (1), index (10) and value (64), 75 bits. The clear
+entry holds valid (1), index (10) and age (3), 14 bits. Each token also carries
+a present bit.
+
+================  ========================================  ======
+Token             Content                                   Bits
+================  ========================================  ======
+counter           3 write entries, clear entry, present     240
+policer           4 write entries, present                  301
+policer, 5 deep   5 write entries, present                  376
+================  ========================================  ======
+
+An engine has a token-in and a token-out register for each token, 1,082 flops
+at the planned depths, and a hop carries 541 wires.
+
+Counter clear
+~~~~~~~~~~~~~
+
+``ppe_control`` holds ``clear_request`` with ``clear_index`` until an engine
+returns ``clear_taken``. Only the counter-token holder takes a clear.
+
+* A holder waiting for its context takes the clear at once, and the zero goes
+  into its write register in the same cycle.
+* A holder busy with its context takes the clear in its update cycle, after its
+  own update, and writes the zero in the next cycle. The write port is free
+  then, because the next context's write comes at least two cycles after this
+  one.
+
+On taking the clear the holder sets the clear entry (index, age 0) and
+invalidates all write entries with the same index, including the one it has
+just added.
+The engine pulses ``clear_done`` as the zero leaves its write register, and
+``ppe_control`` counts the command done two cycles later, once the zero has
+landed.
+
+The clear entry serves exactly the next four context lookups and is then
+invalid. The count follows from the two ways of taking a clear.
+
+* Busy holder of context A. The zero lands at the end of t(A) + 11. Contexts
+  whose reads are sampled by then start no later than t(A) + 8, which at
+  two-cycle spacing are A + 1 to A + 4.
+* Waiting holder taking the clear in cycle c, before its context A reaches
+  cycle 8. The zero lands at the end of c + 2, so contexts with
+  t <= c - 1 <= t(A) + 6 still read the old value, which are A to A + 3.
+
+A fifth lookup must not see the entry. A context that wrote the index after the
+clear leaves its write entry for three holders only, and a later context finds
+that write in the bank. A clear entry still valid there would wrongly give
+zero.
+
+Invalidating the write entries of the cleared index is needed on a quiet port,
+where entries do not age. Take a token that still holds the write entry
+(5, 100). A clear of index 5 sets the clear entry, and a later clear of index 6
+replaces it. Without the invalidation, the next context of flow 5 would take
+(5, 100) and write 101. With it, that context reads the zero from the bank and
+writes 1.
+
+A holder takes a new clear only while the clear entry is free. It is free when
+it is invalid, when it is at its fourth lookup in the holder's update cycle, or
+when the holder has held the token for three cycles with no context of its own
+between read and update, by which time any earlier zero has landed. Any
+context that needs a clear entry starts before its zero lands and reaches the
+holder within eight cycles of the take, while two clears are separated by a
+full four-phase handshake of more than four ``ring_clk`` periods, about 40 core
+cycles. The rule therefore never delays a clear in practice, but it keeps the
+token correct without relying on the speed of the ring.
+
+Policer forwarding and refill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last update time of a forwarded policer value is the timestamp of the
+context that wrote it. The ingress therefore hands each engine the index,
+timestamp and a "writes the policer" flag of the previous four contexts
+(metered, with the meter bit of its profile set). If one of them matches, the
+newest match is the entry the holder will take from the token, and the engine
+computes its refill from ``ts - ts(match)`` at once. Otherwise it computes the
+refill of the bank value in cycles 8 and 9. One multiplier per engine serves
+both cases.
+
+Policer and counter arithmetic
+------------------------------
+
+The rules are those of the interface specification, section Flow updates. The
+widths below follow from them.
+
+* The committed burst is at most 2^19 - 1 bytes, and ``C`` is at most
+  134,217,472 in 1/256 byte. The largest level, 2^27 - 1 = 134,217,727,
+  exceeds any ``C``, and the initial entry therefore always gives a full
+  bucket.
+* The lowest level written is ``-E``, at least -134,217,472, above -2^27. A
+  28-bit signed level holds all of them.
+* ``avail - L`` reaches down to ``-E - L``, at least -150,994,432 with ``L``
+  at most 16,776,960. It is formed in 29 bits signed (limit -2^28).
+* ``C - level`` is at most 268,434,944, below 2^28. For any rate of one or
+  more, a refill of 2^28 ticks fills any bucket. ``elapsed`` is therefore
+  saturated at 2^28 before the multiply without changing the result. The
+  product of 28 and 16 bits fits 44 bits. An ``elapsed`` of 2^31 or more sets
+  a separate full-bucket flag, which also covers rate 0.
+* Counts use a 24-bit incrementer and a 40-bit adder, both wrapping.
+
+The rate and both bursts come from the arriving context's profile, looked up at
+the ingress. The profile number kept in the entry is informational. A flow
+whose contexts change profile keeps its level, which is refilled at the new
+rate for the whole time since the last update and clamped to the new committed
+burst.
+
+The policer's only loop-carried value is the bucket level, through one add,
+one clamp and the color compare in cycle 10. These are not built in series.
+Level plus refill, the same less ``L``, ``C`` and ``C - L`` are formed side by
+side, the thresholds ``-E`` and zero are compared against them with operands
+prepared at dispatch, and one select picks the new level and the color.
+
+The refill is exact only while the time since the last update is below 2^32
+ticks. A flow idle for ``k * 2^32 + d`` ticks (``k >= 1``, ``d < 2^31``)
+gets a refill of ``d * rate`` and is refilled too little while
+``d < (C - level) / rate``. The window after each multiple of 2^32 ticks is at
+most ``(C + E) / rate`` ticks long. For a committed burst of 1,000 bytes, an
+empty bucket and rate 256, it is 1,000 ticks. This limit is accepted and
+stated in the interface specification. Initializing the level to its largest
+value removes the other effect of the modulo, a first color that depends on
+where the time base stands.
+
+Control
+-------
+
+``ppe_ring_node`` runs on ``ring_clk``. It passes each word with one cycle of
+latency, decodes the header of each frame, answers the frames addressed to it
+and holds the command register (op, index, data), the status bits and the
+result register. Frames carry a reply bit in header bit 31. A node forwards a
+reply unchanged and takes only requests whose hop field is zero, so that a
+reply can never be taken as a command by the next instance.
+
+A command crosses to ``core_clk`` by a four-phase handshake. The request is
+synchronized by ``ppe_sync``. The command fields are held stable until the
+acknowledge is seen and cross as qualified data, and the result crosses
+back the same way under the acknowledge.
+
+Only the request and acknowledge registers are reset. The command fields and
+the result register have no reset, so a reset on one side never changes data
+that the other side is sampling. The core drops a command whose request falls
+before it starts it. After its own reset the node raises no request until it
+sees the acknowledge low, so a stale acknowledge cannot complete a new command.
+
+``ppe_control`` executes one command at a time.
+
+===============  ======================================  =====================
+Command          Action in the core                      Acknowledged when
+===============  ======================================  =====================
+profile write    profile register written                written
+profile read     profile into the result register        read
+counter read     snapshot in a free read cycle           snapshot in the
+                                                         result register
+counter clear    clear request to the engines            two cycles after
+                                                         ``clear_done``
+status read      status counter into the result          read
+                 register
+===============  ======================================  =====================
+
+Reads and clears use only free bank cycles and the token's clear entry, so
+they never move the latency. The profile table and the status counters are
+reset by ``core_rst_n`` alone. A ring reset leaves the core's state as it is.
+
+Resets
+------
+
+Each reset port feeds a ``ppe_reset_sync`` in its own domain. It has two flops
+with an asynchronous clear, held off by ``scan_mode``, followed by two plain
+flops. Assertion and release therefore both reach the rest of the logic on
+clock edges. Without the two plain flops, assertion would reach synchronously
+reset registers unsynchronized and could break setup on them.
+
+Only the clearing flops of the two synchronizers have an asynchronous clear,
+because the kit's scan flops have none. Every other register is reset
+synchronously from its domain's synchronizer output. The clock must therefore
+run while a reset is held, and outputs change only on clock edges. Wide data
+registers whose contents are qualified by a reset valid bit (beats, token
+values, engine data) have no reset.
+
+===================  =========================================================
+Reset                Effect
+===================  =========================================================
+``core_rst_n``       contexts in flight dropped, except the second beat of one
+alone                whose first beat has left, tokens back at engine 0 empty,
+                     tables initialized again, profiles and status counters
+                     zero, a pending command executed after initialization
+``ring_rst_n``       ring node and its half of the handshake idle, frames in
+alone                passage cut, contexts flow on unchanged
+===================  =========================================================
+
+The edge counts and the outcome at the ports are in the interface
+specification, section Resets.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge and drives one register
+tree over the whole block. The macros' clock pins hang on that tree, so that
+the banks see the same insertion delay as the registers that address them and
+capture their data. The output and input registers sit at their pins, and
+sign-off holds registers on port paths within 30 ps of the mean clock arrival,
+so no early or late branch is built for them.
+
+Clock gates are ``ppe_clock_gate`` cells (ICGx1_ASAP7_75t_R) with their test
+enable on ``scan_en``. They gate the wide registers that load only with a
+context or a command, such as the engines' dispatch, data and result registers
+and the profile table.
+
+``ring_clk`` enters in the west half of the south edge and clocks only the ring
+node, which sits at the south-west corner. In scan shift both clocks run at
+100 MHz.
+
+==================  ======  ======  ========================================
+Signal              From    To      Crossing
+==================  ======  ======  ========================================
+request             ring    core    ``ppe_sync``, two flops
+op, index, data     ring    core    held stable while request is high,
+                                    sampled after the synchronized request
+acknowledge         core    ring    ``ppe_sync``, two flops
+result (64 bits)    core    ring    held stable while acknowledge is high,
+                                    sampled after the synchronized
+                                    acknowledge
+``init_done``       core    ring    ``ppe_sync``, read as ``core_ready``
+``core_rst_n``      port    core    ``ppe_reset_sync``
+``ring_rst_n``      port    ring    ``ppe_reset_sync``
+==================  ======  ======  ========================================
+
+``ts_value`` is synchronous to ``core_clk`` at the chip level.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as tall, sized for a starting
+utilization of 46% and frozen at RTL freeze from the first synthesis. The
+macros take 5,107 um2.
+
+* 16 x fakeregfile_128x64 at 8.36 x 33.6 um, 4,494 um2
+* 6 x fakeregfile_32x46 at 6.08 x 16.8 um, 613 um2
+
+The first estimate is 8,000 um2 of cells, which with the macros at 46%
+gives 28,494 um2, or about 240 x 120 um. The register count of the units comes
+out higher (see `Area and cell estimate`_) at about 10,500 um2 of cells. With
+the macros that gives 33,928 um2 at 46%, or about 260 x 130 um. The outline
+follows from the area of the first synthesis.
+
+Regions
+~~~~~~~
+
+The block is laid out along the data flow, from west to east. The clusters and
+the egress are set by their macros, the ingress by its registers, and the
+engine ring takes the remaining width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Region
+     - Width at 240 x 120 (um)
+     - Width at 260 x 130 (um)
+     - Content
+   * - ingress
+     - 15
+     - 20
+     - input registers along the west pins, hash, profile table, timestamp
+       registers under the north pins at the west end, control and ring node
+       at the south-west
+   * - counter cluster
+     - 50
+     - 50
+     - 8 banks in two rows against the north and south edges, each row two
+       face-to-face pairs with their pins on the channel between them,
+       crossbar and snapshot logic in the middle band
+   * - engine ring
+     - 97
+     - 112
+     - engines in two columns, the tokens running up one column and down the
+       other
+   * - policer cluster
+     - 50
+     - 50
+     - as the counter cluster
+   * - egress
+     - 28
+     - 28
+     - delay line as three face-to-face pairs of 32x46 stacked at mid height,
+       merge, output registers along the east pins
+
+The cluster width follows from its banks. Four banks of 8.36 um in a row take
+33.4 um, which leaves 16.6 um in 50 um for two pin channels of about 8 um. A
+channel serves two banks, about 290 signal pins with the masks tied, and its
+vertical tracks on M3, M5 and M7 give 64 tracks per um. An 8 um channel
+holds about 250 routes at half use while the rest leave over the banks on M5
+to M7. Two bank rows of 33.6 um leave a middle band of 52.8 um at 120 um height
+and 62.8 um at 130 um.
+
+The egress width follows from the delay line. A face-to-face pair of 32x46 is
+2 x 6.08 um plus a channel of about 5 um, 17.2 um, and three pairs stacked take
+50.4 um of height. The remaining 10.8 um hold the merge and the 258 output
+registers.
+
+The ingress holds about 1,200 um2 of cells with the control and ring node,
+two thirds of a 15 um strip, so it gets 20 um at the larger outline. The engine
+ring is sized from the engines' own area at about 60%. At 8 engines in two
+columns an engine is about 56 x 32 um at the larger outline. A token hop inside
+a column spans about 32 um and the hop between the columns about 56 um. The
+first region widths (15, 50, 100, 50, 28) add to 243 um, three more than the
+240 um core, and the engine ring gets 97 um there.
+
+Layers
+~~~~~~
+
+Signals route on M1 to M7. The macros obstruct M1 to M4 only, so the 276-bit
+delay-line write bus, which runs from the ingress to the egress, and the token
+buses cross the banks on M5 to M7. M8 and M9 carry power only.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros' pins are all on one long edge, on M4. Each pair is placed face to
+face (one macro mirrored about its vertical axis) with the pins on the shared
+channel. Banks sit flush with the north and south core edges. The placement
+script finds the banks and the delay-line macros by their master names and
+orders them by table and bank number from the instance names, so that bank b of
+each table sits at the same place in its cluster.
+
+Pin plan
+--------
+
+=========  =====  ===========================================================
+Edge       Pins   Ports and placement
+=========  =====  ===========================================================
+west       258    ``in_valid``, ``in_start``, ``in_data[255:0]`` spread over
+                  the full edge on M4 and M6
+east       258    ``out_valid``, ``out_start``, ``out_data[255:0]`` spread over
+                  the full edge on M4 and M6
+north      32     ``ts_value[31:0]`` over the ingress on M5 and M7
+south      90     ``core_clk``, ``core_rst_n`` at the middle, ``scan_en`` and
+                  ``scan_mode`` beside them, ``ring_clk``, ``ring_rst_n`` and
+                  the 66 ring data pins in the west half under the ring node,
+                  ``scan_in`` and ``scan_out`` near the ends of their chains
+=========  =====  ===========================================================
+
+The block has 638 signal pins. On a west or east edge of 120 um, 258 pins give
+a pitch of 0.47 um, about 17 M4 and M6 tracks per pin over the two layers, so
+the edge is not pin-bound. The supply pins are the M9 straps.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and a mesh
+on M8 and M9. The macros' supply pins are M4 stripes, which the M5 straps meet
+over each macro. The M9 straps are the block's supply pins (``VDD`` and
+``VSS``), and the chip joins them from its bumps.
+
+The macros take 57 mW for the drop analysis (16 x 3 mW and 6 x 1.5 mW). The
+two clusters carry 48 mW of it in about 13,000 um2, about 3.7 W/mm2 before any
+logic. The M5 and M6 straps are therefore placed at least as densely over the
+clusters as over the engines. The logic's share comes from the sustained
+workload's activity.
+
+The static drop limit is 3% of the supply on each rail, 21 mV at the nominal
+0.7 V. The block and the chip grid above it are in series, so the limit is
+shared. The block's own share, from its M9 pins to the cell rails, is 1.5%
+(10.5 mV), and the chip keeps the other 1.5% from the bumps to those pins.
+
+=======================  ========  =======
+Part of the block grid   Share     mV
+=======================  ========  =======
+M8 and M9 mesh           0.3%      2.1
+M5 and M6 straps         0.6%      4.2
+vias and M1, M2 rails    0.6%      4.2
+block total              1.5%      10.5
+=======================  ========  =======
+
+Timing budgets
+--------------
+
+The core cycle is 941 ps. Setup uncertainty takes 28 ps and leaves 913 ps. Cell
+and net delays carry a 5% late derate, and about 870 ps of delay before
+derating therefore fits a cycle. The macros have a typical view only and take a
+10% derate. Macro figures below rest on that typical-only model and are
+estimates.
+
+===============================  ===========================================
+Path                             Budget
+===============================  ===========================================
+bank read, clock to output       218 ps typical, 240 ps derated
+bank setup and hold              50 ps each, 55 ps derated
+bank output to return register   913 - 240 = 673 ps for wire and setup
+token hop, compute               one cycle, token-in to token-out register
+token hop, wire                  one cycle, up to about 56 um
+crossbar to engine               two register stages for up to about 200 um
+west inputs                      941 - 425 - 28 = 488 ps, registered at the
+                                 pins
+east outputs                     941 - 470 - 28 = 443 ps, less 30 ps of
+                                 port-register skew, 413 ps for the flop's
+                                 clock to output and the wire into 20 fF
+timestamp                        941 - 515 - 28 = 398 ps, registered under the
+                                 north pins and piped to the ingress
+ring ports                       10,000 - 4,000 - 28 = 5,972 ps
+===============================  ===========================================
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay cancels. The east outputs come straight from registers next to
+their pins, with a mid-drive flop for the 20 fF load.
+
+The policer update in cycle 10 and the refill in cycles 8 and 9 are the
+longest engine paths. In series at SS on RVT the update would be about 24 gate
+levels, which is why its terms are built side by side. SLVT cells, at most 35%
+of all cells, go to these paths first.
+
+Area and cell estimate
+----------------------
+
+The first estimate is 50,000 cells at ``ENGINES`` = 8, of about 8,000 um2,
+with 1,450 flops per engine. Counting the registers of the units gives more,
+mainly because each engine holds a token-in and a token-out register for both
+tokens. All figures in this table are estimates, at 0.3655 um2 per scan flop.
+
+========================  =========  ====================================
+Unit                      Flops      Main registers
+========================  =========  ====================================
+engine (each)             1,800      tokens 1,082, dispatch 291, data 128,
+                                     write 150, refill 80, results 66
+ingress                   1,700      profile table 880, input 258,
+                                     dispatch 295, history 172,
+                                     timestamp 64
+delay line                530        wire stage 256, write word 276
+tables (both)             1,600      return 1,024, mux and wire 256,
+                                     write, snapshot
+egress                    330        output 258, merge
+control and ring node     620        status counters, command, result
+total at 8 engines        19,200     7,000 um2 of flops
+========================  =========  ====================================
+
+The first engine region, 100 x 120 um at 60%, implies about 370 um2 of logic
+per engine besides its flops. With that and about 600 um2 of logic elsewhere,
+the cells take about 10,500 um2 at 8 engines. Each engine added or removed
+moves about 1,030 um2. The first synthesis gives the count and the area, which
+set the outline.
+
+Verification
+------------
+
+The reference model (``ppe_model``) follows the interface specification alone.
+It takes the beats at the input port, the timestamp and the
+ring words, and predicts each output beat and ring word. Collisions
+whose order is free are checked against the window that the interface
+specification gives.
+
+The self-checking top-level testbench (``ppe_tb``) is written from the
+specifications, independently of the RTL. Its runs stay under 40 seconds
+together, and each prints ``BENCH PASS`` or ``BENCH FAIL``. Every
+run prints ``FIGURE latency_longest`` and ``FIGURE latency_shortest``, the
+longest and shortest first-beat latency in cycles over its contexts, and the
+workload run prints ``FIGURE contexts_per_kcycle``, the contexts that left in
+a window of 1,000 cycles at full input rate. Sign-off requires at least 500
+contexts per 1,000 cycles, a longest latency of at most 13 and no spread
+between the longest and the shortest over all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - workload
+     - sustained full rate, random and single-flow streams, activity for power
+   * - random
+     - random spacing and flow mix, profile changes, policer colors
+   * - clear
+     - counter clears against traffic, including a clear taken by a busy
+       holder with the flow in the fourth later context and a read straight
+       after, and two clears on a quiet port
+   * - ring
+     - every op, busy and unknown-op status, reply frames, hop beyond the
+       chain, cut frames, runs of more than three words
+   * - core reset
+     - core reset in every cycle of an outgoing context, with a command
+       pending, and a context in the first cycle after release
+   * - ring reset
+     - ring reset in every phase of a command and in mid-frame, and a ring
+       access in the first cycle after release
+   * - malformed
+     - lone first and second beats, first beats in consecutive cycles with a
+       counter read pending
+   * - time
+     - first context after initialization, idle just over 2^31 ticks, a time
+       base jump showing the refill limit, rate 0
+
+The bars are those of sign-off. All runs together reach 90% of the RTL's lines
+and branches, and catch 26 of 30 drawn mutants and 14 of 20 more in control
+logic. All runs also pass on the synthesized and final netlists. The
+project's own scripts cover a scan shift simulation through all nine chains, a
+four-state simulation in which no control output (``out_valid``, ``out_start``,
+``ring_out_valid``) is unknown after reset, and the targets that sign-off does
+not measure.
+
+Protocol models
+---------------
+
+Two small Murphi models are run by ``make model`` outside CI, with Rumur.
+
+* The message model covers the register ring node and the core's command
+  handshake, with a reset of either side at any step, cut frames and reply
+  frames. A message that a state does not expect is an error. It checks that a
+  taken command executes at most once, apart from the repeat after a core
+  reset, that no result is reported for a command that was not
+  executed, that command fields never tear, and that the handshake always
+  returns to idle.
+* The pipeline model covers the counter table cycle by cycle: ingress, engines
+  at the smallest size at which requests collide, the counter token with its
+  write entries and clear entry, the bank with its same-edge read and write,
+  and clears taken by busy and waiting holders, at two flow indices and
+  contexts two or more cycles apart. It checks ownership (one token holder),
+  data (every context sees the count a sequential model gives), order, and that
+  each clear completes.
+
+What the models leave out, and what their results showed, are reported in the
+run records. Each counterexample becomes a testbench case.
