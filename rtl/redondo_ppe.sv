@@ -1,5 +1,5 @@
 module redondo_ppe #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 10
 ) (
   // clocks and resets
   input  logic         core_clk,
