@@ -1,0 +1,77 @@
+export DESIGN = redondo_ppe
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS = 8
+
+# libraries at the slow corner
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_GROUPS = AO INVBUF OA SEQ SIMPLE
+lib_file = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_SS_nldm_2*.lib*))
+
+# Regular threshold is read first, so that it gives the flops and clock buffers.
+export THRESHOLDS = RVT LVT SLVT
+export CELL_LIBS = $(foreach vt,$(THRESHOLDS),$(foreach group,$(CELL_GROUPS),$(call lib_file,$(group),$(vt))))
+export MACROS = fakeregfile_128x64 fakeregfile_32x46
+export MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export LIB_FILES = $(CELL_LIBS) $(MACRO_LIBS)
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_FILE = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# constraints
+export SDC_FUNC = constraints/redondo_ppe_func.sdc
+export SDC_SHIFT = constraints/redondo_ppe_shift.sdc
+
+# cells kept out of every stage
+# The scan flops of the kit have only QN, so DFFHQx4 (Q output, no scan twin) is kept out, as are falling-edge flops.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*
+
+# synthesis, which leaves the scan flops to the swap after the floorplan
+export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
+
+# scan flop for each synthesized flop, by name prefix
+export SCAN_TWINS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_ENABLE_PORT = scan_en
+export ASYNC_STAGES = *reset_sync*stage*
+
+# floorplan
+export SITE = asap7sc7p5t
+export CORE_UTILIZATION = 46
+export DIE_ASPECT = 2
+export CORE_MARGIN = 2.16
+# core size in um, which freezes the outline, or empty to size it from the netlist
+export CORE_WIDTH =
+export CORE_HEIGHT =
+
+# regions from west to east, in um
+export INGRESS_WIDTH = 15
+export EGRESS_WIDTH = 28
+export ENGINE_UTILIZATION = 60
+export ENGINE_CELLS = *u_engine*
+export INGRESS_CELLS = u_ingress.* u_control.* u_ring_node.* u_*reset_sync.*
+export EGRESS_CELLS = u_egress.* u_delay_line.*
+export COUNTER_BANKS = *u_counter_table*u_bank*
+export POLICER_BANKS = *u_policer_table*u_bank*
+export LINE_RAMS = *u_delay_line*u_line_ram*
+export MACRO_HALO = 1.08
+export HOLD_BUFFERS_PER_PIN = 5
+export HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export CHANNEL_FILL = 50
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_PIN_LAYER = M4
+
+# power grid
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export POWER_NET = VDD
+export GROUND_NET = VSS
+
+# placement
+export PLACE_DENSITY = 0.64
+export PLACE_SEED = 1

@@ -1,0 +1,219 @@
+set_thread_count $::env(THREADS)
+
+# scenes: both modes at the slow and the fast corner
+define_corners func_slow func_fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner func_slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner func_fast $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+read_db $::env(STAGE_IN)
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+source $::env(RC_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS)
+
+# The register files are no sinks of the tree. Their clock pins are taken off before it is built and
+# hung on its leaves afterwards, because the builder would otherwise put all 22 on a macro branch of
+# their own, with an insertion delay far from that of the registers that they exchange data with.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $::env(MACRO_CLOCK_PINS) {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend macro_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Clock wires are priced on the layer that the trunks use.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -max_skew $::env(CLOCK_SKEW) -max_sink_slew $::env(CLOCK_SLEW)
+
+# Leaf buffers of the tree: those that drive register clock pins, by the net that the tree was built
+# on. Leaves behind a clock gate are left out, since its enable would stop the macro's clock.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set box [$driver getBBox]
+  dict lappend leaves [[tree_root $net] getName] \
+    [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro clock pin gets a leaf buffer of its own beside it, driven from the net that feeds the
+# nearest register leaf, so that it sits at the same depth of the tree as the registers. A pin takes
+# the load of about forty register clock pins, so one buffer for both pins of a macro was 20 ps slower
+# than the register leaves.
+set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set hung {}
+foreach entry $macro_pins {
+  lassign $entry iterm net
+  set name [$net getName]
+  if {![dict exists $leaves $name]} {
+    error "no register leaf of the tree on $name for [[$iterm getInst] getName]"
+  }
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  foreach leaf [dict get $leaves $name] {
+    lassign $leaf driver leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $driver
+      set best $distance
+    }
+  }
+  set index [llength $hung]
+  set buffer [odb::dbInst_create $block $macro_master macro_clock_buffer_$index]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set leaf_net [odb::dbNet_create $block macro_clock_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend hung [list $iterm $buffer [$nearest getName] [expr {double($best) / $dbu}]]
+}
+detailed_placement
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again over the tree.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+estimate_parasitics -placement
+
+# Clock arrival of a pin in ps, midway between early and late, as the clock check takes it
+proc arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+set registers {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock == 1"] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend registers $pin
+  }
+}
+proc mean_arrival {scene} {
+  global registers
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [arrival $pin $scene]}]
+  }
+  expr {$total / [llength $registers]}
+}
+
+# A macro buffer that comes out later than the registers' mean is moved up the tree, a level a round.
+# The macro inputs need 50 ps of hold, so every picosecond of late macro clock costs hold buffers.
+set mean [mean_arrival func_slow]
+for {set round 1} {$round <= 2} {incr round} {
+  set raised 0
+  foreach entry $hung {
+    lassign $entry iterm buffer
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[arrival $pin func_slow] - $mean <= $::env(MACRO_CLOCK_LATE)} continue
+    set input [$buffer findITerm A]
+    set upper ""
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper eq "" || [llength [$upper getBTerms]]} continue
+    $input disconnect
+    $input connect $upper
+    incr raised
+  }
+  puts "round $round: $raised macro clock buffers moved up one level"
+  estimate_parasitics -placement
+}
+
+# setup first, then hold in every scene
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# slack by scene
+estimate_parasitics -placement
+set summary [open $reports/timing.rpt w]
+puts $summary [format "%-12s %10s %12s %10s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set handle [sta::find_scene $scene]
+  puts $summary [format "%-12s %10.1f %12.1f %10.1f %12.1f" $scene \
+    [expr {1e12 * [sta::worst_slack_scene $handle max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $handle max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $handle min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $handle min]}]]
+}
+close $summary
+
+# tree: latency and skew, and the macro pins against the registers' mean arrival
+report_clock_latency > $reports/clock_latency.rpt
+report_clock_skew > $reports/clock_skew.rpt
+report_clock_skew -hold >> $reports/clock_skew.rpt
+report_cts -out_file $reports/cts.rpt
+# Port registers must stay within the clock check's window of the registers' mean arrival.
+set port_registers [get_pins -of_objects [concat \
+  [get_fanout -from [get_ports {in_valid in_start in_data[*] ts_value[*]}] -flat -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports {out_valid out_start out_data[*]}] -flat -startpoints_only -only_cells]] -filter "is_register_clock == 1"]
+set clocks [open $reports/clock_arrival.rpt w]
+foreach scene {func_slow func_fast} {
+  set mean [mean_arrival $scene]
+  set offsets {}
+  foreach pin $port_registers {
+    lappend offsets [list [expr {[arrival $pin $scene] - $mean}] [get_full_name $pin]]
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  puts $clocks [format "%s: core_clk mean register arrival %.1f ps over %d registers" $scene $mean [llength $registers]]
+  puts $clocks [format "  port registers (%d) from %+.1f ps (%s) to %+.1f ps (%s)" [llength $offsets] \
+    {*}[lindex $offsets 0] {*}[lindex $offsets end]]
+  foreach entry $hung {
+    lassign $entry iterm buffer leaf distance
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set driver [[$buffer findITerm A] getNet]
+    puts $clocks [format "  %-50s %-22s from %-30s %5.1f um %+6.1f ps" [get_full_name $pin] [$buffer getName] \
+      [$driver getName] $distance [expr {[arrival $pin $scene] - $mean}]]
+  }
+}
+close $clocks
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

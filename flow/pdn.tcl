@@ -1,0 +1,64 @@
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_IN)
+
+set power $::env(POWER_NET)
+set ground $::env(GROUND_NET)
+set halo $::env(MACRO_HALO)
+
+# well taps, rows cut around the macros
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# supplies
+add_global_connection -net $power -pin_pattern "^${power}$" -power
+add_global_connection -net $ground -pin_pattern "^${ground}$" -ground
+global_connect
+set_voltage_domain -name CORE -power $power -ground $ground
+
+# rails on M1 and M2, straps on M5 and M6, mesh on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run east to west, so the M5 straps climb to M8 in stacks, and every M8 strap lies in a gap
+# between M6 straps of the other net. The default via arrays break the cut spacing of V6 to V8, so the cut
+# pitches are given.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro supply pins, M4 stripes across the full width, met by the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# every supply pin on its net, and each net one connected grid
+set violations {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend violations "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
+foreach net [list $power $ground] {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $::env(REPORTS)/$net.grid.rpt} message]} {
+    lappend violations "$net grid: $message"
+  }
+}
+set report [open $::env(REPORTS)/supply.rpt w]
+foreach line $violations {
+  puts $report $line
+}
+puts $report "violations [llength $violations]"
+close $report
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
