@@ -51,8 +51,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=policer",
+      "+test=clear",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=init",
+      "+test=malformed",
+      "+test=time",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",
