@@ -613,7 +613,7 @@ module ppe_engine
     policer_arrival |-> !policer_holding && !stage[11]);
 
   a_write_single_source: assert property (@(posedge clk) disable iff (reset)
-    !(take_waiting && clear_pending));
+    take_waiting |-> !clear_pending);
 
   for (genvar k = 0; k < OLDEST; k++) begin : g_forward_check
     logic entry_match;

@@ -45,7 +45,14 @@ module ppe_table
     end
   end
 
-  assign init_done = ~init_active;
+  // contexts are metered from the cycle after the last row is written
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= ~init_active;
+    end
+  end
 
   // read request
   logic               snapshot_issue;
