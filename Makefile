@@ -2,6 +2,8 @@ include flow/config.mk
 include tools/flow.mk
 -include model/model.mk
 -include mk/checks.mk
+-include tools/xprop.mk
+-include mk/xprop.mk
 
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
