@@ -143,7 +143,7 @@ Ports
      - chain outputs, driven low until the chains are stitched in the layout
 
 In function mode ``scan_en`` and ``scan_mode`` are held low. In scan shift
-both are high and both clocks run at 100 MHz. The parameter ``ENGINES`` (8,
+both are high and both clocks run at 100 MHz. The parameter ``ENGINES`` (10,
 allowed 6 to 10) changes no port and no behaviour seen at the ports.
 
 Context stream

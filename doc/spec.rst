@@ -28,7 +28,7 @@ resets                       ``core_rst_n``, ``ring_rst_n`` (active low,
                              asynchronous at the port)
 modes                        ``func``, ``shift`` (``scan_en`` = 1,
                              ``scan_mode`` = 1, both clocks at 100 MHz)
-sizing parameter             ``ENGINES`` (planned 8, allowed 6 to 10)
+sizing parameter             ``ENGINES`` (10, planned 8, allowed 6 to 10)
 bench figures                ``contexts_per_kcycle``, ``latency_longest``,
                              ``latency_shortest``
 ===========================  ==================================================
@@ -154,13 +154,18 @@ The bank read therefore takes six cycles from request register to data
 register for all banks, which meets the limit of six.
 
 After each core reset both tables are initialized in 128 cycles, all sixteen
-banks at once, row r in cycle r. Counter entries are written to zero. Policer
-entries are written with the largest level (``28'h7FFFFFF``), time 0 and
-profile 0. Each table raises its ``init_done`` at the edge that ends cycle 127,
-and the two are ANDed. A context is metered when ``init_done`` is high in its
-cycle 1. Contexts that are not metered update nothing, and initialization
-therefore never meets a context write. Ring
-commands wait for ``init_done`` and cannot meet it either.
+banks at once. Initialization cycle 0 is the first cycle out of reset. Row r
+enters the write register at the end of initialization cycle r and is written
+at the end of cycle r + 1. Counter entries are written to zero. Policer entries
+are written with the largest level (``28'h7FFFFFF``), time 0 and profile 0.
+Each table raises its registered ``init_done`` at the end of cycle 128, on the
+edge that writes its last row, and the two are ANDed. A context is metered when
+``init_done`` is high in its cycle 2, when it is dispatched, so the first
+metered context has its first beat in initialization cycle 127. Its bank reads
+are sampled at the end of cycle 130, after the last row has landed. Contexts
+that are not metered update nothing, and initialization therefore never meets
+a context write. Ring commands wait for ``init_done`` and cannot meet it
+either.
 
 A counter read (snapshot) uses the counter table's read port in a cycle with no
 lookup. The entry returns through the normal read path, and any write to the
@@ -171,15 +176,40 @@ Delay line
 ----------
 
 The delay line is six fakeregfile_32x46 macros side by side, used as one ring
-buffer of 32 rows by 276 bits. Each row holds a beat (256 bits), the metered
-flag and the context's engine as one-hot bits, so that the egress needs no
-decoder after the macro. At ``ENGINES`` = 10 that is 267 bits. Five macros give
-230 bits, which is too few, and six give 276. The line is written in each
-cycle, valid or not, at the end of cycle 3 after a wire stage, and read seven
-rows behind at the end of cycle 10, so that a first beat reaches the merge in
-cycle 11 and its second beat in cycle 12. The first-beat markers run in flops
-beside the line, and a core reset therefore drops every context in flight at
-once. Seven rows are well within the 32 of the smallest macro.
+buffer of 32 rows by 276 bits. A row holds a beat, the metered flag and the
+owner engine of the context, one-hot so that the egress needs no decoder after
+the macro. At ``ENGINES`` = 10 a row uses 267 bits. Five macros give 230 bits,
+which is too few, and six give 276.
+
+=========  =========================================================
+Bits       Content
+=========  =========================================================
+255:0      beat
+256        metered flag
+266:257    owner engine, one bit for each engine, all zero when the
+           context is not metered
+275:267    tied to 0
+=========  =========================================================
+
+The flag and the owner are taken from the dispatch in the cycle in which the
+row is loaded, so they describe the context only in the row of its first beat,
+and the egress reads them only there.
+
+A beat leaves the input register in cycle 1 and passes a wire register at the
+end of that cycle on its way east. The write register loads it with the flag
+and the owner at the end of cycle 2, and the macros write it at the end of
+cycle 3. The line is written in every cycle, valid or not, and both row
+pointers advance in every cycle, the read pointer seven rows behind the write
+pointer. A first beat is read at the end of cycle 10 and its second beat at the
+end of cycle 11, so the merge sees them in cycles 11 and 12. The read is
+enabled only for these two beats of a context, and the macros hold their
+outputs in between. Seven rows are well within the 32 of the smallest macro.
+
+The first-beat marker does not pass through the macros. It runs beside them in
+a chain of nine flops with reset, loaded with each dispatched context at the
+end of cycle 2. Its eighth and ninth stages enable the two reads, and its last
+stage marks the first beat for the egress in cycle 11. A core reset clears the
+chain, and every context in flight is dropped at once.
 
 Engines
 -------
@@ -203,8 +233,9 @@ ENGINES    Next context after   Retired by (12 or 13 latency)  Margin
 =========  ===================  =============================  ==============
 
 Every value from 6 to 10 keeps the throughput and the latency. ``ENGINES``
-moves only the area and the length of the token ring, and is set after trial
-synthesis.
+moves only the area and the length of the token ring. It is 10, chosen after
+the first synthesis (see `Area and cell count`_). Each engine must then retire
+its context within 20 cycles, and it does so by the end of cycle 10.
 
 Tokens and forwarding
 ---------------------
@@ -218,7 +249,9 @@ reset both tokens are at engine 0 with all entries invalid. A hop takes two
 cycles. The holder computes in one cycle from its token-in register to its
 token-out register, and the token travels to the next engine's token-in
 register in the second. Every context, metered or not, takes the token and
-passes it on, and all entries age by one holder at each pass.
+passes it on, and all entries age by one holder at each pass. A token visits
+each engine once in every ``ENGINES`` contexts, so at ``ENGINES`` = 10 and full
+rate it goes round the ring in 20 cycles.
 
 The token always arrives in time. The holder of context n computes the counter
 update in cycle t(n) + 8, and the next engine has the token in cycle
@@ -268,8 +301,10 @@ policer           4 write entries, present                  301
 policer, 5 deep   5 write entries, present                  376
 ================  ========================================  ======
 
-An engine has a token-in and a token-out register for each token, 1,082 flops
-at the planned depths, and a hop carries 541 wires.
+A hop carries 541 wires at the planned depths. An engine loads each arriving
+token into one set of registers and drives its token-out from those, from its
+dispatch, result and write registers and from a few valid bits, so it keeps no
+second copy of the token.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -497,51 +532,62 @@ macros take 5,107 um2.
 * 16 x fakeregfile_128x64 at 8.36 x 33.6 um, 4,494 um2
 * 6 x fakeregfile_32x46 at 6.08 x 16.8 um, 613 um2
 
-The first estimate is 8,000 um2 of cells, which with the macros at 46%
-gives 28,494 um2, or about 240 x 120 um. The register count of the units comes
-out higher (see `Area and cell estimate`_) at about 10,500 um2 of cells. With
-the macros that gives 33,928 um2 at 46%, or about 260 x 130 um. The outline
-follows from the area of the first synthesis.
+The plan estimated 8,000 um2 of cells at ``ENGINES`` = 8, which with the
+macros at 46% gives 28,494 um2, or about 240 x 120 um. A count of the units'
+registers before the RTL raised the estimate to about 10,500 um2 of cells and
+33,928 um2, or about 260 x 130 um. The first synthesis at ``ENGINES`` = 10
+(see `Area and cell count`_) gives 9,018 um2 of cells with every flop counted
+as its scan flop. With the macros that is 14,125 um2, and at 46% the first
+floorplan sets a core of 250.02 x 122.85 um.
 
 Regions
 ~~~~~~~
 
-The block is laid out along the data flow, from west to east. The clusters and
-the egress are set by their macros, the ingress by its registers, and the
-engine ring takes the remaining width.
+The block is laid out along the data flow, from west to east. In the
+estimates the clusters and the egress are set by their macros, the ingress by
+its registers, and the engine ring takes the remaining width. The first
+floorplan sizes the engine ring from the engines' own area and the egress from
+the delay line, keeps the ingress at 15 um, and gives the two clusters equal
+shares of the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 12 58
+   :widths: 16 11 11 11 51
 
    * - Region
-     - Width at 240 x 120 (um)
-     - Width at 260 x 130 (um)
+     - Estimate at 240 x 120 (um)
+     - Estimate at 260 x 130 (um)
+     - First floorplan at 250.02 x 122.85 (um)
      - Content
    * - ingress
      - 15
      - 20
+     - 15.00
      - input registers along the west pins, hash, profile table, timestamp
        registers under the north pins at the west end, control and ring node
        at the south-west
    * - counter cluster
      - 50
      - 50
+     - 54.85
      - 8 banks in two rows against the north and south edges, each row two
        face-to-face pairs with their pins on the channel between them,
        crossbar and snapshot logic in the middle band
    * - engine ring
      - 97
      - 112
+     - 90.88
      - engines in two columns, the tokens running up one column and down the
        other
    * - policer cluster
      - 50
      - 50
+     - 54.85
      - as the counter cluster
    * - egress
      - 28
      - 28
+     - 34.43
      - delay line as three face-to-face pairs of 32x46 stacked at mid height,
        merge, output registers along the east pins
 
@@ -551,20 +597,25 @@ channel serves two banks, about 290 signal pins with the masks tied, and its
 vertical tracks on M3, M5 and M7 give 64 tracks per um. An 8 um channel
 holds about 250 routes at half use while the rest leave over the banks on M5
 to M7. Two bank rows of 33.6 um leave a middle band of 52.8 um at 120 um height
-and 62.8 um at 130 um.
+and 62.8 um at 130 um. In the first floorplan the clusters are 54.85 um wide,
+which gives channels of 10.7 um, and the middle band is 55.65 um high.
 
 The egress width follows from the delay line. A face-to-face pair of 32x46 is
 2 x 6.08 um plus a channel of about 5 um, 17.2 um, and three pairs stacked take
 50.4 um of height. The remaining 10.8 um hold the merge and the 258 output
-registers.
+registers. The first floorplan sizes the pair's channel at 7.19 um for the hold
+buffers of the macro inputs and keeps a strip of 14 um east of the line for the
+merge and the output registers, so the egress is 34.43 um wide.
 
 The ingress holds about 1,200 um2 of cells with the control and ring node,
 two thirds of a 15 um strip, so it gets 20 um at the larger outline. The engine
-ring is sized from the engines' own area at about 60%. At 8 engines in two
-columns an engine is about 56 x 32 um at the larger outline. A token hop inside
-a column spans about 32 um and the hop between the columns about 56 um. The
-first region widths (15, 50, 100, 50, 28) add to 243 um, three more than the
-240 um core, and the engine ring gets 97 um there.
+ring is sized from the engines' own area at about 60%. The first region widths
+(15, 50, 100, 50, 28), estimated at 8 engines, add to 243 um, three more than
+the 240 um core, and the engine ring gets 97 um there. In the first floorplan
+the ten engines take 6,696 um2 of cells with scan flops, which at 60% over the
+core height of 122.85 um gives 90.88 um. In two columns of five an engine is
+about 45 x 25 um, a token hop inside a column spans about 25 um, and the hop
+between the columns about 45 um.
 
 Layers
 ~~~~~~
@@ -648,7 +699,7 @@ bank read, clock to output       218 ps typical, 240 ps derated
 bank setup and hold              50 ps each, 55 ps derated
 bank output to return register   913 - 240 = 673 ps for wire and setup
 token hop, compute               one cycle, token-in to token-out register
-token hop, wire                  one cycle, up to about 56 um
+token hop, wire                  one cycle, up to about 45 um
 crossbar to engine               two register stages for up to about 200 um
 west inputs                      941 - 425 - 28 = 488 ps, registered at the
                                  pins
@@ -669,35 +720,37 @@ longest engine paths. In series at SS on RVT the update would be about 24 gate
 levels, which is why its terms are built side by side. SLVT cells, at most 35%
 of all cells, go to these paths first.
 
-Area and cell estimate
-----------------------
+Area and cell count
+-------------------
 
-The first estimate is 50,000 cells at ``ENGINES`` = 8, of about 8,000 um2,
-with 1,450 flops per engine. Counting the registers of the units gives more,
-mainly because each engine holds a token-in and a token-out register for both
-tokens. All figures in this table are estimates, at 0.3655 um2 per scan flop.
+The plan estimated 50,000 cells of about 8,000 um2 at ``ENGINES`` = 8, with
+1,450 flops per engine. A count of the units' registers before the RTL gave
+about 19,200 flops and 10,500 um2 of cells at 8 engines, 1,800 flops per
+engine, because it assumed a token-in and a token-out copy of both tokens in
+every engine. These figures are estimates, and the RTL keeps one copy of each
+token (see `Token width`_).
 
-========================  =========  ====================================
-Unit                      Flops      Main registers
-========================  =========  ====================================
-engine (each)             1,800      tokens 1,082, dispatch 291, data 128,
-                                     write 150, refill 80, results 66
-ingress                   1,700      profile table 880, input 258,
-                                     dispatch 295, history 172,
-                                     timestamp 64
-delay line                530        wire stage 256, write word 276
-tables (both)             1,600      return 1,024, mux and wire 256,
-                                     write, snapshot
-egress                    330        output 258, merge
-control and ring node     620        status counters, command, result
-total at 8 engines        19,200     7,000 um2 of flops
-========================  =========  ====================================
+The first synthesis runs gave 42,253 standard cells at ``ENGINES`` = 8 and
+50,444 at ``ENGINES`` = 10, by the synthesis cell report, with the 22 macros
+counted apart. Each engine therefore adds about 4,100 cells. ``ENGINES`` was set
+to 10, the value nearest the planned 50,000 cells. At 10 engines the netlist
+has 13,892 flops, 150 clock gates and 8,005.5 um2 of cells. The flops by unit
+below are counted in the synthesized netlist.
 
-The first engine region, 100 x 120 um at 60%, implies about 370 um2 of logic
-per engine besides its flops. With that and about 600 um2 of logic elsewhere,
-the cells take about 10,500 um2 at 8 engines. Each engine added or removed
-moves about 1,030 um2. The first synthesis gives the count and the area, which
-set the outline.
+===========================  ======
+Unit                         Flops
+===========================  ======
+engine (each of 10)          950
+``ppe_control``              1,121
+counter table                917
+policer table                730
+``ppe_ingress``              587
+``ppe_delay_line``           551
+``ppe_egress``               259
+``ppe_ring_node``            219
+reset synchronizers          8
+total                        13,892
+===========================  ======
 
 Verification
 ------------
@@ -720,33 +773,87 @@ between the longest and the shortest over all runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 72 14
 
    * - Run
      - Content
+     - Review rows
    * - workload
-     - sustained full rate, random and single-flow streams, activity for power
+     - 6,000 contexts at full input rate, the first 3,000 over 512 random flows
+       and the rest on one flow, with two counter reads in traffic. It prints
+       ``contexts_per_kcycle`` over the sustained window, and sign-off takes
+       its activity for power.
+     -
    * - random
-     - random spacing and flow mix, profile changes, policer colors
+     - 1,000 contexts with random gaps of 0 to 400 idle cycles and occasional
+       time base jumps, over ten random flows and three pairs of keys that
+       share a flow index, with random profiles, a counter read of a shared
+       index and a status counter read in traffic.
+     - R11
+   * - policer
+     - Colors at the exact bucket boundaries (zero and minus the excess
+       burst), profile changes and meter off between contexts of one flow,
+       committed or excess burst of zero, the largest profile and frame
+       length, 900 contexts on one to three flows at full rate with random
+       profiles and time steps, and profile writes while their flow runs at
+       full rate. Every color must appear.
+     - R11
    * - clear
-     - counter clears against traffic, including a clear taken by a busy
-       holder with the flow in the fourth later context and a read straight
-       after, and two clears on a quiet port
-   * - ring
-     - every op, busy and unknown-op status, reply frames, hop beyond the
-       chain, cut frames, runs of more than three words
-   * - core reset
-     - core reset in every cycle of an outgoing context, with a command
-       pending, and a context in the first cycle after release
-   * - ring reset
-     - ring reset in every phase of a command and in mid-frame, and a ring
-       access in the first cycle after release
+     - 24 clears of flow X at full rate with X in every fourth context, each
+       followed at once by a read of X, then a counter read, a clear, profile
+       writes, a profile read and a status counter read in traffic. On a quiet
+       port, flows 5 and 6 are counted and both are cleared. The next context
+       of flow 5 must then count 1, and flow 6 must read zero.
+     - R1, R9
+   * - core_reset
+     - Core reset asserted in twelve phases around an outgoing first beat in
+       traffic, with contexts from the first cycle after each release. A
+       profile write pending over a core reset must be executed after
+       initialization, and a second command is refused as busy. A counter
+       read pending over a core reset, in six phases, is followed by a new
+       read that must return the new count.
+     - R2, R5, R10
+   * - ring_reset
+     - Ring reset in eleven phases of a counter clear in traffic, with the
+       status read in the first ring cycle after release and the counter read
+       after it, and in each word of an outgoing reply. A command taken while
+       the core is in reset must be dropped by a ring reset that follows. A
+       ring reset and then a core reset are followed by commands and
+       contexts.
+     - R2, R5, R10
+   * - init
+     - Two releases of the core reset, each followed by 160 contexts at full
+       rate from the first cycle in which transfers are taken (in the second
+       pass one cycle earlier, so that the first transfer taken is a lone
+       second beat). Unmetered contexts must all come before the first
+       metered one, which counts 1, ``core_ready`` must be low during
+       initialization and high after it, and the status counters are read.
+       Metered traffic follows each pass.
+     -
    * - malformed
-     - lone first and second beats, first beats in consecutive cycles with a
-       counter read pending
+     - Lone first beats, lone second beats and first beats followed by first
+       beats between valid contexts, with the counts of the contexts around
+       them and the malformed count checked, then 200 first beats in
+       consecutive cycles with a counter read pending, which completes once
+       the stream breaks.
+     - R15
    * - time
-     - first context after initialization, idle just over 2^31 ticks, a time
-       base jump showing the refill limit, rate 0
+     - First context of a flow after initialization at time base 5,
+       2^31 - 16, 2^31 + 16 and 2^32 - 2, idle times just over and under 2^31
+       ticks (also at rate 0), idle times of 2^32 + 100 and 2^32 + 3,990 ticks
+       that show the refill limit, and a time base wrap between two contexts.
+     - R4
+   * - ring
+     - Reply frames with hop 0 and 5 passing unchanged, requests with hop 1 to
+       7 passing with the hop counted down and executing nothing, unknown ops,
+       NOP and a stray status field, a run of nine words in three frames,
+       frames cut after one and two words, profile and status counter reads,
+       and commands refused as busy while one waits over a core reset.
+     - R12, R16
+
+In every run each output beat and ring word is checked against the reference
+model, including the cycle in which it leaves. The review rows are those of
+the design review.
 
 The bars are those of sign-off. All runs together reach 90% of the RTL's lines
 and branches, and catch 26 of 30 drawn mutants and 14 of 20 more in control
@@ -755,6 +862,17 @@ project's own scripts cover a scan shift simulation through all nine chains, a
 four-state simulation in which no control output (``out_valid``, ``out_start``,
 ``ring_out_valid``) is unknown after reset, and the targets that sign-off does
 not measure.
+
+The four-state simulation has a small testbench of its own on the RTL, with the
+kit's model of the clock gate. Both resets are held for six ring cycles and
+released. Contexts, malformed beats and ring frames of every defined op and of
+one unknown op follow, and then a reset of each domain alone in traffic.
+``in_start``, ``in_data`` and ``ring_in_data`` are unknown whenever their valid
+is low. From the fifth edge after the first release of each reset on,
+``out_valid``, ``out_start`` and ``ring_out_valid`` must be known in every
+cycle, and ``out_data`` and ``ring_out_data`` whenever their valid is high.
+``RESULT`` is sent only after a read has completed, because the result register
+has no reset.
 
 Protocol models
 ---------------
