@@ -1,0 +1,66 @@
+BUILD ?= build/$(DESIGN)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff_checks
+SIGNOFF_JOBS ?= $(THREADS)
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN_DEF = $(BUILD)/scan/scan.def
+PLACED_DEF = $(BUILD)/global/global.def
+
+# CI adds mutants and coverage, since the bench passes
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+# read request registers of both tables and the engines' read data registers
+BANK_REQUEST ?= u_counter_table.request_* u_policer_table.request_*
+BANK_DATA ?= g_engine*.counter_data* g_engine*.policer_data_level* g_engine*.u_refill.elapsed*
+
+.PHONY: check-design check-function check-early check-floorplan check-utilization check-slvt check-bank-depth test-checks ci
+
+check-design:
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/design
+
+check-function:
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+check-early: $(SYNTH_NETLIST) $(BUILD)/global/global.odb
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_synth
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early_placed
+
+check-floorplan: $(BUILD)/scan/scan.odb $(BUILD)/global/global.odb
+	scripts/check_floorplan --placed $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(LEF_FILES) \
+	  --settings flow/config.mk --halo $(MACRO_HALO)
+
+check-utilization: $(BUILD)/scan/scan.odb
+	scripts/check_utilization $(FLOORPLAN_DEF) --lef $(LEF_FILES)
+
+check-slvt: $(SYNTH_NETLIST)
+	scripts/check_slvt $(SYNTH_NETLIST)
+
+check-bank-depth: $(SYNTH_NETLIST)
+	scripts/check_bank_depth $(SYNTH_NETLIST) --lef $(LEF_FILES) \
+	  --request $(foreach name,$(BANK_REQUEST),'$(name)') --data $(foreach name,$(BANK_DATA),'$(name)')
+
+test-checks:
+	tests/run_checks.sh
+
+# Every step runs and is counted. Steps that read the flow's outputs are counted as failed, not run,
+# when the flow fails, so that no stage is tried twice.
+CI_STEPS = test-checks check-function
+CI_FLOW = ci-flow
+CI_FLOW_STEPS = equivalence check-early check-floorplan check-utilization check-slvt check-bank-depth
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	step() { \
+	  echo "== $$1"; \
+	  if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$1"; return 1; fi; \
+	}; \
+	for name in $(CI_STEPS); do step $$name; done; \
+	if step $(CI_FLOW); then \
+	  for name in $(CI_FLOW_STEPS); do step $$name; done; \
+	else \
+	  for name in $(CI_FLOW_STEPS); do echo "== $$name not run, the flow failed"; failed=$$((failed + 1)); failures="$$failures $$name"; done; \
+	fi; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

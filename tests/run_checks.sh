@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7/lef" ]; then
+  echo "run_checks: FLOW_HOME does not lead to the asap7 platform"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+kit="$FLOW_HOME/platforms/asap7/lef"
+lefs="$kit/asap7sc7p5t_28_R_1x_220121a.lef $kit/asap7sc7p5t_28_L_1x_220121a.lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef $kit/fakeregfile_128x64.lef $kit/fakeregfile_32x46.lef"
+cases=tests/cases
+log=$(mktemp)
+passed=0
+failed=0
+
+expect() {
+  local want=$1 finding=$2
+  shift 2
+  "$@" >"$log" 2>&1
+  local status=$?
+  local name="${1##*/} ${2##*/}"
+  if [ "$want" = pass ] && [ $status -eq 0 ] && grep -q -- "${finding:-PASS}" "$log"; then
+    passed=$((passed + 1))
+    echo "ok    $name"
+  elif [ "$want" = fail ] && [ $status -ne 0 ] && grep -q -- "$finding" "$log"; then
+    passed=$((passed + 1))
+    echo "ok    $name fails: $finding"
+  else
+    failed=$((failed + 1))
+    echo "WRONG $name, wanted $want${finding:+: $finding}"
+    sed 's/^/      /' "$log"
+  fi
+}
+
+# starting utilization
+expect pass "" scripts/check_utilization $cases/utilization_good.def --lef $lefs
+expect fail "utilization 41.70%" scripts/check_utilization $cases/utilization_low.def --lef $lefs
+expect fail "cannot measure" scripts/check_utilization $cases/missing.def --lef $lefs
+
+# slvt share
+expect pass "" scripts/check_slvt $cases/slvt_good.v
+expect fail "SLVT 50.00%" scripts/check_slvt $cases/slvt_high.v
+
+# bank read depth
+bank_patterns=(--request "*read_request*" --data "u_engine*.counter_read_data*" --banks 2)
+expect pass "" scripts/check_bank_depth $cases/bank_depth_good.v --lef $lefs "${bank_patterns[@]}"
+expect fail "read depths \[6, 7\]" scripts/check_bank_depth $cases/bank_depth_uneven.v --lef $lefs "${bank_patterns[@]}"
+expect fail "2 banks found, not 16" scripts/check_bank_depth $cases/bank_depth_good.v --lef $lefs --request "*read_request*" --data "u_engine*.counter_read_data*"
+
+# floorplan and scan
+floorplan() {
+  scripts/check_floorplan --placed "$1" --floorplan $cases/utilization_good.def --lef $lefs \
+    --settings "${2:-$cases/routing_layers_good.tcl}" --halo 2
+}
+expect pass "" floorplan $cases/floorplan_good.def
+expect pass "chains not stitched yet" floorplan $cases/floorplan_unstitched.def
+expect fail "in_data\[0\] on the north" floorplan $cases/floorplan_pin_side.def
+expect fail "has no macro facing its pins" floorplan $cases/floorplan_orientation.def
+expect fail "stray_buffer lies inside the keep-out" floorplan $cases/floorplan_halo.def
+expect fail "has neither a halo nor rows cut back" floorplan $cases/floorplan_no_keepout.def
+expect fail "8 complete chains, not 9" floorplan $cases/floorplan_chain.def
+expect fail "1.500 times as wide as tall" floorplan $cases/floorplan_outline.def
+expect fail "signal routing layers M2-M9, not M2-M7" floorplan $cases/floorplan_good.def $cases/routing_layers_high.tcl
+expect fail "starting utilization 41.70%" scripts/check_floorplan --placed $cases/floorplan_good.def \
+  --floorplan $cases/utilization_low.def --lef $lefs --settings $cases/routing_layers_good.tcl --halo 2
+
+rm -f "$log"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
