@@ -2,7 +2,7 @@
 # working folder, so it runs in the real build folder with its inputs one folder below.
 EQ_STAGE ?= global
 EQ_THREADS ?= $(THREADS)
-EQ_WALL_S ?= 900
+EQ_WALL_S ?= 600
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 comma = ,
 
