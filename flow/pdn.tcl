@@ -15,22 +15,24 @@ add_global_connection -net $ground -pin_pattern "^${ground}$" -ground
 global_connect
 set_voltage_domain -name CORE -power $power -ground $ground
 
-# rails on M1 and M2, straps on M5 and M6, mesh on M8 and M9
+# rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so the M5 straps climb to M8 in stacks, and every M8 strap lies in a gap
-# between M6 straps of the other net. The default via arrays break the cut spacing of V6 to V8, so the cut
-# pitches are given.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M6 reaches M8 through M7 straps, one cut layer at a time. Stacks from M5 straight to M8 leave M6 pads
+# taller than its 0.64 um width limit and M7 pads too narrow to enclose V7. The default via arrays break the
+# cut spacing of V6 and V8, so those cut pitches are given.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro supply pins, M4 stripes across the full width, met by the M5 straps
