@@ -38,8 +38,7 @@ foreach inst [$block getInsts] {
 
 # Clock wires are priced on the layer that the trunks use.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -max_skew $::env(CLOCK_SKEW) -max_sink_slew $::env(CLOCK_SLEW)
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) {*}$::env(CTS_ARGS)
 
 # Leaf buffers of the tree: those that drive register clock pins, by the net that the tree was built
 # on. Leaves behind a clock gate are left out, since its enable would stop the macro's clock.
@@ -75,9 +74,9 @@ foreach net [$block getNets] {
 }
 
 # Each macro clock pin gets a leaf buffer of its own beside it, driven from the net that feeds the
-# nearest register leaf, so that it sits at the same depth of the tree as the registers. A pin takes
-# the load of about forty register clock pins, so one buffer for both pins of a macro was 20 ps slower
-# than the register leaves.
+# nearest register leaf, so that it sits at the same depth of the tree as the registers. A macro clock
+# pin loads its buffer as much as about forty register clock pins, so the two pins of a macro are not
+# shared on one buffer.
 set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set hung {}
 foreach entry $macro_pins {
@@ -184,12 +183,14 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
 }
 close $summary
 
-# tree: latency and skew, and the macro pins against the registers' mean arrival
+# tree latency and skew
 report_clock_latency > $reports/clock_latency.rpt
 report_clock_skew > $reports/clock_skew.rpt
 report_clock_skew -hold >> $reports/clock_skew.rpt
 report_cts -out_file $reports/cts.rpt
-# Port registers must stay within the clock check's window of the registers' mean arrival.
+
+# Port registers must stay within the clock check's window of the registers' mean arrival, and the
+# macro pins near it.
 set port_registers [get_pins -of_objects [concat \
   [get_fanout -from [get_ports {in_valid in_start in_data[*] ts_value[*]}] -flat -endpoints_only -only_cells] \
   [get_fanin -to [get_ports {out_valid out_start out_data[*]}] -flat -startpoints_only -only_cells]] -filter "is_register_clock == 1"]

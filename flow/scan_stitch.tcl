@@ -243,5 +243,10 @@ if {[llength $violations]} {
   error "[llength $violations] scan violations, see scan_chains.rpt"
 }
 
+estimate_parasitics -placement
+report_worst_slack -max > $::env(REPORTS)/slack.rpt
+report_tns >> $::env(REPORTS)/slack.rpt
+report_worst_slack -min >> $::env(REPORTS)/slack.rpt
+
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

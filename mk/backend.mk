@@ -1,0 +1,75 @@
+include tools/backend.mk
+
+# scan stitch
+export SCAN_CHAIN_CLOCKS = core_clk:8 ring_clk:1
+export SYNC_FIRST_STAGES = *u_*sync.stage1*
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# corners: slow for setup and hold, fast for hold
+fast_lib = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_FF_nldm_2*.lib*))
+export FAST_LIB_FILES = $(foreach vt,$(THRESHOLDS),$(foreach group,$(CELL_GROUPS),$(call fast_lib,$(group),$(vt)))) $(MACRO_LIBS)
+CORNER_SETTINGS = LIB_FILES FAST_LIB_FILES
+
+# clock tree
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_LAYERS = M5-M7
+export CLOCK_SKEW = 25
+export CLOCK_SLEW = 60
+export MACRO_CLOCK_PINS = rclk wclk
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+export MACRO_CLOCK_LATE = 10
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTE_ADJUSTMENT = 0.25
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Routed repair. Hold from this extraction came within 2 ps of the sign-off timer's, so the ECO keeps a
+# smaller hold margin than the stages that repair on estimates.
+export ECO_HOLD_MARGIN = 3
+
+# finishing
+export FILL_CELLS = $(foreach tag,R L SL,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export PHYSICAL_CELLS = TAPCELL_* FILLER*
+export GDS_FILES = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY = fakeregfile_*
+
+BACKEND_SETTINGS = $(CORNER_SETTINGS) SDC_FUNC SDC_SHIFT DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET
+
+.PHONY: stitch cts route eco final gds scan-flush
+stitch: $(BUILD)/stitch/stitch.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
+final: $(BUILD)/final/final.odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(eval $(call pnr_stage,stitch,flow/scan_stitch.tcl,$(BUILD)/detailed/detailed.odb,$(SDC_FUNC) $(RC_FILE),\
+  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_CLOCKS SYNC_FIRST_STAGES PORT_BUFFER ASYNC_STAGES))
+
+$(eval $(call pnr_stage,cts,flow/cts.tcl,$(BUILD)/stitch/stitch.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE),\
+  $(BACKEND_SETTINGS) CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_WIRE_LAYER CLOCK_LAYERS CTS_ARGS MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE SETUP_MARGIN HOLD_MARGIN))
+
+$(eval $(call pnr_stage,route,flow/route.tcl,$(BUILD)/cts/cts.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE) $(RCX_RULES),\
+  $(BACKEND_SETTINGS) CLOCK_WIRE_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT RCX_RULES EXTRACT_ARGS SETUP_MARGIN HOLD_MARGIN))
+
+$(eval $(call pnr_stage,eco,flow/eco.tcl,$(BUILD)/route/route.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE) $(RCX_RULES),\
+  $(BACKEND_SETTINGS) CLOCK_LAYERS RCX_RULES EXTRACT_ARGS ECO_HOLD_MARGIN ECO_HOLD_ARGS HOLD_BUFFER))
+
+$(eval $(call pnr_stage,final,flow/finish.tcl,$(BUILD)/eco/eco.odb,$(SDC_FUNC) $(RC_FILE) $(RCX_RULES),\
+  $(BACKEND_SETTINGS) RCX_RULES EXTRACT_ARGS FILL_CELLS PHYSICAL_CELLS))
+
+# GDS merge of the final DEF with the cells' own layouts
+$(eval $(call stamp,gds,flow/gds.py $(BUILD)/final/final.odb,LEF_FILES GDS_FILES GDS_LAYER_MAP GDS_ALLOW_EMPTY))
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
+	@echo "gds: merging"
+	@$(call measure,$(BUILD)/gds) $(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/final.def --out $@ \
+	  > $(BUILD)/gds/log 2>&1 || { tail -20 $(BUILD)/gds/log; exit 1; }
+
+# scan chain flush on the final netlist
+scan-flush: $(BUILD)/final/final.odb $(BUILD)/stitch/stitch.odb
+	tests/scan/flush.sh $(BUILD)/final/final.v $(BUILD)/stitch/reports/scan_chains.rpt $(BUILD)/scan_flush
