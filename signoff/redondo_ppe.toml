@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/redondo_ppe/synth/redondo_ppe.v"
-def = "build/redondo_ppe/detailed/detailed.def"
+def = "build/redondo_ppe/final/final.def"
 gds = "build/redondo_ppe/final/redondo_ppe.gds"
 
 # modes
