@@ -57,6 +57,7 @@
       "+test=random",
       "+test=policer",
       "+test=clear",
+      "+test=clear_phase",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=init",

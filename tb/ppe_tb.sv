@@ -702,6 +702,14 @@ module ppe_tb;
     repeat (cycles) @(negedge ring_clk);
   endtask
 
+  // falling ring edge in a window after a rising core edge, a tenth of a core period wide
+  task automatic ring_wait_phase(int low_ps);
+    int width_ps;
+    width_ps = (core_low_ps + core_high_ps) / 10;
+    @(negedge ring_clk);
+    while ($time - core_edge_time < low_ps || $time - core_edge_time >= low_ps + width_ps) @(negedge ring_clk);
+  endtask
+
   // resets
   task automatic ring_reset_pulse(int hold_cycles);
     @(negedge ring_clk);
@@ -1054,6 +1062,79 @@ module ppe_tb;
     ring_read(OP_COUNTER_READ, 10'd6, "review2 case 1 read 6", value);
     if (value != 0) fail("review2 case 1: flow 6 not cleared");
     report_group("review2 case 1", errors_before, "flow 5 counts 1 after clear 5 and clear 6");
+  endtask
+
+  // clears of a flow at a fixed spacing, swept over the stream phase
+  task automatic test_clear_phase();
+    logic [9:0] index_x;
+    logic [127:0] flow_x;
+    logic [127:0] flow_y;
+    int spacings [3];
+    int windows [2];
+    int errors_before;
+    int period;
+    int first_number;
+    int first_output;
+    int placed;
+    bit running;
+    bit residues [10];
+    int residue_count;
+    spacings = '{2, 4, 6};
+    start_up();
+    standard_profiles();
+    windows = '{(core_low_ps + core_high_ps) / 5, (core_low_ps + core_high_ps) * 7 / 10};
+    index_x = 10'h1c7;
+    flow_x = key_for(index_x);
+    flow_y = key_avoiding(index_x);
+    queue_context(flow_x, 64, 3, 0);
+    drain();
+
+    // Each clear starts in one phase window of the two clocks and each stream at a context number
+    // that is a multiple of ten, so that the offset alone decides which engine meets the request
+    // and in which cycle of its hold. The second window covers a synchronizer edge inside the first.
+    foreach (spacings[s]) begin
+      errors_before = errors;
+      period = 10 * spacings[s];
+      foreach (residues[r]) residues[r] = 0;
+      foreach (windows[w]) begin
+        for (int offset = 0; offset < period; offset++) begin
+          for (int i = accepted_number % 10; i % 10 != 0; i++) queue_context(flow_y, 64, 3, 0);
+          drain();
+          first_number = accepted_number;
+          first_output = outputs.size();
+          running = 1;
+          ring_wait_phase(windows[w]);
+          fork
+            begin
+              core_wait(offset);
+              while (running) begin
+                queue_context(flow_x, stimulus.between(64, 1518), stimulus.below(4), spacings[s] - 2);
+                throttle();
+              end
+            end
+            begin
+              ring_wait(8);
+              clear_counter(index_x, $sformatf("clear at spacing %0d offset %0d", spacings[s], offset));
+              running = 0;
+            end
+          join
+          drain();
+          placed = -1;
+          for (int i = first_output; i < outputs.size() && placed < 0; i++) begin
+            if (outputs[i][PACKETS_LSB +: 24] == 1) placed = first_number + i - first_output;
+          end
+          if (placed < 0) begin
+            fail($sformatf("clear at spacing %0d offset %0d: no context of the flow counted from zero", spacings[s], offset));
+          end else begin
+            residues[placed % 10] = 1;
+          end
+        end
+      end
+      residue_count = 0;
+      foreach (residues[r]) residue_count += residues[r];
+      report_group($sformatf("clear sweep at spacing %0d", spacings[s]), errors_before,
+                   $sformatf("%0d clears, first context after the clear in %0d of 10 places modulo 10", 2 * period, residue_count));
+    end
   endtask
 
   // core reset in traffic
@@ -1710,6 +1791,7 @@ module ppe_tb;
       "random": test_random();
       "policer": test_policer();
       "clear": test_clear();
+      "clear_phase": test_clear_phase();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "init": test_init();
