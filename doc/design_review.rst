@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and who worked concrete cases through it.
 Rows R1 to R8 come from the review of the first plan and rows R9 to R12 from
 the review of the corrected plan. Rows R13 to R17 were found while the
-specification was derived. The bench runs named in the last column are those
-of the specification, section Verification.
+specification was derived, and rows R18 to R21 come from the protocol models.
+The bench runs named in the last column are those of the specification,
+section Verification. A model run is named as ``make model`` runs it, and a
+negative run is one that must fail on its named property.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ of the specification, section Verification.
        write entry, so it lasts until its zero has landed before the read of
        each later context.
      - bench run clear (busy holder, X in the fourth later context at full
-       rate, read straight after completion), pipeline model
+       rate, read straight after completion), make model, negative runs
+       pipeline_short_clear_entry and pipeline_long_clear_entry
    * - R2
      - high
      - A ring reset clears the command register while the core's request
@@ -43,7 +46,8 @@ of the specification, section Verification.
        request until the acknowledge is low.
      - bench runs ring reset and core reset (reset in each phase of a
        command, both in sequence, access in the first ring cycle after
-       release), message model
+       release), make model, negative runs ring_fields_reset, ring_no_drop
+       and ring_no_acknowledge_wait
    * - R3
      - high
      - Registers reset asynchronously map to DFFASRHQNx1, which has no scan
@@ -122,7 +126,7 @@ of the specification, section Verification.
        came before the zero, which all reach the holder before another clear
        can arrive.
      - bench run clear (two clears on a quiet port, then a context of the
-       first flow), pipeline model
+       first flow), make model, negative run pipeline_no_invalidation
    * - R10
      - high
      - The reset synchronizer's asynchronous assertion reached every
@@ -147,23 +151,30 @@ of the specification, section Verification.
        ring takes it as a command addressed to itself.
      - Header bit 31 marks a reply. Nodes forward replies unchanged, and only
        the ring controller takes them.
-     - bench run ring (replies passing a node), message model
+     - bench run ring (replies passing a node), make model, negative run
+       ring_no_reply_bit
    * - R13
      - low
      - The first region widths (15, 50, 100, 50 and 28 um) add to 243 um,
        three more than the 240 um core.
-     - The engine ring takes the width that the ingress, the clusters and the
-       egress leave, 97 um in a 240 um core.
+     - The first floorplan sizes the engine ring from the engines' own area
+       and the egress from the delay line, keeps the ingress at 15 um and
+       gives the two clusters equal shares of the rest, so the widths fill the
+       core. At ``ENGINES`` = 10 they are 15, 54.85, 90.88, 54.85 and
+       34.43 um in a 250.02 um core.
      - first floorplan, floorplan check of region boxes and utilization
    * - R14
      - medium
-     - Each engine holds a token-in and a token-out register for both tokens,
-       1,082 flops, and an engine has about 1,800 flops, not 1,450. The units
-       then need about 10,500 um2 of cells instead of 8,000, and a
-       240 x 120 um core would start at about 54% utilization instead of 46%.
-     - The outline is set from the first synthesis at 46%, about
-       260 x 130 um by the register count, and frozen at RTL freeze. The
-       region widths follow from it as the specification derives them.
+     - A count of the units' registers before the RTL gave about 1,800 flops
+       per engine, not 1,450, and about 10,500 um2 of cells instead of 8,000.
+       A 240 x 120 um core would then start at about 54% utilization instead
+       of 46%.
+     - The outline is derived from the synthesized cell area at 46%, and the
+       RTL keeps one copy of each token, 950 flops per engine. At ``ENGINES``
+       = 10 the first floorplan has a die of 254.34 x 127.17 um around a core
+       of 250.02 x 122.85 um. The current netlist, with 9,064.3 um2 of cells,
+       gives a die of 254.88 x 127.44 um, a core of 250.56 x 123.12 um and a
+       starting utilization of 45.94%.
      - first synthesis (cell count and area), floorplan check of utilization
    * - R15
      - low
@@ -178,10 +189,19 @@ of the specification, section Verification.
    * - R16
      - low
      - Two frames sent without the idle cycle between them had no defined
-       outcome at a node.
+       outcome at a node. The ring model then showed that when a ring reset
+       is released inside such a run, the node takes a data word as a header,
+       and three words of two frames are executed as one command.
      - Words are counted within each run of valid words, and every third word
-       starts a new header, so frames back to back are decoded as sent.
-     - bench run ring (runs of more than three words), message model
+       starts a new header, so frames back to back are decoded as sent while
+       the node is out of reset. The node does not guard against a release
+       inside a run. The interface specification requires an idle cycle
+       between frames from every controller and states that a controller
+       that sends frames back to back across a ring reset release can have
+       three words of two frames executed as one command. This is a known
+       limit, and the design is not changed for it.
+     - bench run ring (runs of more than three words), make model, negative
+       run ring_back_to_back
    * - R17
      - low
      - The ring ports leave 4 ns outside the block at each end, so each block
@@ -193,3 +213,62 @@ of the specification, section Verification.
        with the blocks' Liberty models.
      - sign-off port budgets of the ring ports, chip-level timing of the ring
        hops
+   * - R18
+     - high
+     - Without a rule on when a holder may take a clear, a second clear taken
+       within six cycles of the first replaces the clear entry. A context of
+       the first flow that read the bank before the first zero landed, and
+       has yet to update, then misses the clear entry and writes the old
+       count plus one, so the first clear is lost.
+     - A holder takes a new clear only while the clear entry is free, that is
+       invalid, at its fourth lookup in the holder's update cycle, or held
+       for three cycles or more with no context of the holder's own between
+       read and update. Clears then need no minimum spacing.
+     - bench run clear (two clears in sequence on a quiet port, clears in
+       traffic), make model, negative run pipeline_clear_entry_not_free
+   * - R19
+     - low
+     - The rule of R18 makes a clear wait. A second clear requested as soon as
+       the first is done, with contexts about every ten cycles, can wait up
+       to 35 core cycles before a holder takes it, which the completion bound
+       in the interface specification did not include. A clear that only an
+       updating holder may take is never taken on an idle port.
+     - None in hardware. Waiting holders take clears, so a clear never waits
+       for traffic. The bound of 10 ``ring_clk`` cycles to ``done`` is derived
+       again with the wait included, in the specification, section Control.
+       It is derived and not measured.
+     - bench run clear (completion time of every command while the core is
+       initialized), make model, run pipeline_commands (wait limit of 35
+       cycles) and negative run pipeline_clear_waits_for_traffic
+   * - R20
+     - high
+     - A core that reads the command fields while a command runs, and not
+       once at its start, executes an old command with the fields of a new
+       one after a ring reset. A core that acknowledges a command whose
+       request fell while it ran lets that late acknowledge complete the next
+       command. A core that ignores a request pending across its reset leaves
+       the node waiting forever.
+     - The core takes the fields once, at start. It drops a command whose
+       request falls before it starts, finishes one whose request falls while
+       it runs without acknowledging it, and starts a command still requested
+       after its reset once initialization ends. A command cut by a ring
+       reset may have taken effect but is not reported, and the controller
+       repeats it. These rules rely on the handshake timing stated in the
+       specification, section Control.
+     - bench runs ring reset and core reset, make model, negative runs
+       ring_fields_read_late, ring_no_drop, ring_no_rerun, ring_slow_request
+       and ring_acknowledge_limit
+   * - R21
+     - low
+     - One pipeline model with both tables, clears, snapshot reads and
+       malformed first beats runs past the five-minute limit of a model run.
+     - The pipeline model runs in three configurations, both tables without
+       commands, commands with contexts that never write the policer, and the
+       policer update in cycle 11. Clears and snapshot reads are therefore
+       never checked in the model together with contexts that write the
+       policer, and the pipeline model has no core reset or initialization.
+       The bench sends clears and reads among policed contexts and across
+       core resets.
+     - make model, runs pipeline_traffic, pipeline_commands and
+       pipeline_latency_13, bench runs clear (clears among policed contexts)
+       and core reset

@@ -322,6 +322,14 @@ before a frame's third word leaves a cut frame, which is forwarded as far as it
 came and executes nothing. The controller discards frames shorter than three
 words.
 
+A controller that sends frames back to back breaks the idle-cycle rule. While
+the node stays out of reset it still decodes such a run as sent. When a ring
+reset is released inside the run, however, the node takes the first word after
+the release as a header even if it is a data word, and three words of two
+frames can then be executed as one command. The node does not guard against
+this. It is a known limit of the design, and every controller must leave the
+idle cycle between frames.
+
 =======  =======  =====================================================
 Bits     Field    Meaning
 =======  =======  =====================================================
@@ -474,10 +482,17 @@ seen the acknowledge fall. A controller polls ``STATUS`` until ``busy`` is low
 before it sends the next command, or the command is answered with status 1.
 
 While the core is out of reset and initialized, ``done`` is set within 10
-``ring_clk`` cycles of the command's third word. A command taken while the core
-is in reset or initializing waits and is executed once initialization ends. A
-counter read also waits while the counter table's read port is busy in every
-cycle, which only a stream of first beats in consecutive cycles can cause.
+``ring_clk`` cycles of the command's third word. This bound is derived in the
+specification, section Control, and not measured. It includes the wait of a
+counter clear for the engines, at most 35 ``core_clk`` cycles or about 3.3
+``ring_clk`` cycles. A command taken while the core is in reset or initializing
+waits and is executed once initialization ends.
+
+A counter read waits at most one ``core_clk`` cycle for the counter table's
+read port, unless first beats arrive in consecutive cycles, which only
+malformed input can cause. While such a stream lasts the read waits without
+bound, and the bound on ``done`` does not hold. The read completes once the
+stream breaks.
 
 Resets
 ------
@@ -528,10 +543,15 @@ Ring reset alone
 * ``busy``, ``done`` and ``last_op`` return to zero, except that ``busy`` stays
   high until the core's acknowledge of an earlier command has fallen. No new
   request is raised before then.
-* The command fields and the result register keep their values.
+* The command fields and the result register keep their values. The core
+  takes the command fields once, when it starts a command, so a command that
+  has started never sees the fields of a later one.
 * A command whose request fell before the core started it is dropped. One that
-  the core had started completes in the core, and ``done`` is not set for it.
-  The controller cannot tell the two apart and must repeat the command.
+  the core had started is finished in the core and may have taken effect, for
+  example a counter cleared or a profile written, but it is not acknowledged
+  and ``done`` is not set for it. The controller cannot tell the two apart and
+  must repeat the command, which is harmless because every command can be
+  repeated.
 * Contexts flow on unchanged, and no core state changes.
 
 Both resets together behave as each alone, and either may be released first.

@@ -170,7 +170,14 @@ either.
 A counter read (snapshot) uses the counter table's read port in a cycle with no
 lookup. The entry returns through the normal read path, and any write to the
 same index that lands from the sample edge until the data returns replaces it.
-The snapshot is thus the entry as the last landed write left it.
+The snapshot is therefore the table word at the moment its data returns, which
+is the bank value replaced by any write to that index landed before then.
+
+Accepted contexts start at least two cycles apart, so without malformed input a
+snapshot waits at most one cycle for a free read port. Malformed first beats
+make lookups too, and a stream of them in every cycle leaves no free cycle. The
+snapshot then has no wait bound and completes once the stream breaks (design
+review, R15).
 
 Delay line
 ----------
@@ -320,14 +327,15 @@ returns ``clear_taken``. Only the counter-token holder takes a clear.
   one.
 
 On taking the clear the holder sets the clear entry (index, age 0) and
-invalidates all write entries with the same index, including the one it has
-just added.
-The engine pulses ``clear_done`` as the zero leaves its write register, and
+invalidates every write entry with the same index. When a busy holder's own
+context has the cleared index, this includes the write entry that the holder
+has just added in the same update cycle. The engine pulses ``clear_done`` as the zero leaves its write register, and
 ``ppe_control`` counts the command done two cycles later, once the zero has
 landed.
 
-The clear entry serves exactly the next four context lookups and is then
-invalid. The count follows from the two ways of taking a clear.
+The clear entry serves exactly the next four context lookups after the take
+and is then invalid. When a waiting holder takes the clear, its own lookup is
+the first of the four. The count follows from the two ways of taking a clear.
 
 * Busy holder of context A. The zero lands at the end of t(A) + 11. Contexts
   whose reads are sampled by then start no later than t(A) + 8, which at
@@ -339,7 +347,8 @@ invalid. The count follows from the two ways of taking a clear.
 A fifth lookup must not see the entry. A context that wrote the index after the
 clear leaves its write entry for three holders only, and a later context finds
 that write in the bank. A clear entry still valid there would wrongly give
-zero.
+zero. The pipeline model fails with a lifetime of three lookups and with one of
+five.
 
 Invalidating the write entries of the cleared index is needed on a quiet port,
 where entries do not age. Take a token that still holds the write entry
@@ -350,13 +359,21 @@ writes 1.
 
 A holder takes a new clear only while the clear entry is free. It is free when
 it is invalid, when it is at its fourth lookup in the holder's update cycle, or
-when the holder has held the token for three cycles with no context of its own
-between read and update, by which time any earlier zero has landed. Any
-context that needs a clear entry starts before its zero lands and reaches the
-holder within eight cycles of the take, while two clears are separated by a
-full four-phase handshake of more than four ``ring_clk`` periods, about 40 core
-cycles. The rule therefore never delays a clear in practice, but it keeps the
-token correct without relying on the speed of the ring.
+when the holder has held the token for three cycles or more with no context of
+its own between read and update, by which time any earlier zero has landed.
+Without the rule, a second clear taken within six cycles of the first replaces
+the clear entry while a context of the first flow that read the bank before the
+first zero landed has yet to update, and that context writes the old count plus
+one. With the rule, clears need no minimum spacing, and the token stays correct
+without relying on the speed of the ring.
+
+The rule can make a clear wait. The pipeline model checks that a clear is taken
+within 35 core cycles of its request. The long waits come from a second clear
+requested as soon as the first is done while contexts arrive about every ten
+cycles, because the first clear entry then stays valid for all four of its
+lookups and no holder is idle for three cycles. Through the ring, two clears are
+a full handshake apart and wait less, but the completion time derived in
+section Control does not rely on that.
 
 Policer forwarding and refill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,9 +447,25 @@ back the same way under the acknowledge.
 
 Only the request and acknowledge registers are reset. The command fields and
 the result register have no reset, so a reset on one side never changes data
-that the other side is sampling. The core drops a command whose request falls
-before it starts it. After its own reset the node raises no request until it
-sees the acknowledge low, so a stale acknowledge cannot complete a new command.
+that the other side is sampling. After its own reset the node raises no request
+until it sees the acknowledge low, so a stale acknowledge cannot complete a new
+command. The node also stays busy until the acknowledge of its last command has
+fallen.
+
+The core side of the handshake keeps the following rules.
+
+* The core takes the command fields once, when it starts a command. Fields
+  read later could already belong to the next command after a ring reset.
+* A command whose request falls before the core starts it is dropped.
+* A command whose request falls while it runs is finished but not
+  acknowledged, so that its late acknowledge cannot complete a newer command.
+* A command still requested when a core reset ends is started after
+  initialization, even if it had run before the reset, because the node still
+  waits for its acknowledge.
+
+A command cut by a ring reset may therefore have taken effect in the core, for
+example a counter cleared or a profile written, without being reported. The
+controller repeats it, which is harmless because every command can be repeated.
 
 ``ppe_control`` executes one command at a time.
 
@@ -452,6 +485,67 @@ status read      status counter into the result          read
 Reads and clears use only free bank cycles and the token's clear entry, so
 they never move the latency. The profile table and the status counters are
 reset by ``core_rst_n`` alone. A ring reset leaves the core's state as it is.
+
+Handshake timing
+~~~~~~~~~~~~~~~~
+
+The handshake rules above are correct only under the timing below, which the
+ring model assumes. The design and its integration must keep it.
+
+==========================================  ===================================
+Requirement                                 As built
+==========================================  ===================================
+a request change reaches the core, and the  at most three core cycles through
+core drops its acknowledge, within one      ``ppe_sync`` and one more to drop
+ring cycle                                  the acknowledge, 3.8 ns
+a ring reset lasts at least two             ``ppe_reset_sync`` keeps the node
+``ring_clk`` edges                          in reset from A3 to R4, two edges
+                                            for the shortest pulse
+core initialization lasts at least twelve   128 core cycles, 120.4 ns
+ring cycles
+the acknowledge synchronizer has at most    two stages (``ppe_sync``)
+five stages
+==========================================  ===================================
+
+The first requirement holds while ``core_clk`` runs at least four times as fast
+as ``ring_clk``. The third holds while ``core_clk`` runs at most 128 / 12 =
+10.67 times as fast. At 1.0625 GHz and 100 MHz the ratio is 10.625, and the
+128 cycles exceed twelve ring cycles by 0.4 ns only, so neither clock may run
+faster than nominal in function mode.
+
+The ring model passes with five acknowledge stages and fails with six, where a
+repeat after a core reset leaves an acknowledge in the synchronizer that
+completes a later command. The rule that the node stays busy until the
+acknowledge has fallen is needed from four stages on. It is kept as margin for
+the two stages built.
+
+Completion time
+~~~~~~~~~~~~~~~
+
+The interface specification bounds the time from a command's third word to
+``done`` at 10 ``ring_clk`` cycles while the core is initialized. The bound is
+derived here and not measured. The longest case is a counter clear that waits
+for a free clear entry, and ring edge 0 below is the edge that samples the
+third word.
+
+=================================================  ===========================
+Step                                               Time
+=================================================  ===========================
+command fields and pending bit loaded              ring edge 0
+request raised                                     ring edge 1
+request through the core synchronizer              3 core cycles
+command started, clear request to the engines      2 core cycles
+wait for a free clear entry, then the take         up to 35 + 1 core cycles
+zero written, landed and counted, acknowledge      5 core cycles
+=================================================  ===========================
+
+The core side takes at most 46 core cycles, 43.3 ns, so the acknowledge rises
+at most 53.3 ns after ring edge 0. The first acknowledge stage samples it at
+ring edge 6, the second shows it at edge 7, and ``done`` is set at edge 8, or
+at edge 9 if the first stage resolves late. A command that does not wait for
+the engines is faster. A counter read without malformed input raises its
+acknowledge within 16 core cycles of the request, and ``done`` is set by edge 5,
+or 6 if the first stage resolves late.
 
 Resets
 ------
@@ -507,7 +601,8 @@ Signal              From    To      Crossing
 ==================  ======  ======  ========================================
 request             ring    core    ``ppe_sync``, two flops
 op, index, data     ring    core    held stable while request is high,
-                                    sampled after the synchronized request
+                                    sampled once, when the core starts
+                                    the command
 acknowledge         core    ring    ``ppe_sync``, two flops
 result (64 bits)    core    ring    held stable while acknowledge is high,
                                     sampled after the synchronized
@@ -804,7 +899,7 @@ between the longest and the shortest over all runs.
        writes, a profile read and a status counter read in traffic. On a quiet
        port, flows 5 and 6 are counted and both are cleared. The next context
        of flow 5 must then count 1, and flow 6 must read zero.
-     - R1, R9
+     - R1, R9, R18, R19, R21
    * - core_reset
      - Core reset asserted in twelve phases around an outgoing first beat in
        traffic, with contexts from the first cycle after each release. A
@@ -812,7 +907,7 @@ between the longest and the shortest over all runs.
        initialization, and a second command is refused as busy. A counter
        read pending over a core reset, in six phases, is followed by a new
        read that must return the new count.
-     - R2, R5, R10
+     - R2, R5, R10, R20, R21
    * - ring_reset
      - Ring reset in eleven phases of a counter clear in traffic, with the
        status read in the first ring cycle after release and the counter read
@@ -820,7 +915,7 @@ between the longest and the shortest over all runs.
        the core is in reset must be dropped by a ring reset that follows. A
        ring reset and then a core reset are followed by commands and
        contexts.
-     - R2, R5, R10
+     - R2, R5, R10, R20
    * - init
      - Two releases of the core reset, each followed by 160 contexts at full
        rate from the first cycle in which transfers are taken (in the second
@@ -877,22 +972,85 @@ has no reset.
 Protocol models
 ---------------
 
-Two small Murphi models are run by ``make model`` outside CI, with Rumur.
+Two Murphi models check the protocols of the table tokens and of the register
+ring. ``make model`` runs them with Rumur outside CI. It runs 5 configurations
+that must pass and 19 negative configurations, each of which removes or weakens
+one rule and must fail on a named property. The design review names the
+negative run that shows each of its findings, and the bench run that covers it
+where one exists.
 
-* The message model covers the register ring node and the core's command
-  handshake, with a reset of either side at any step, cut frames and reply
-  frames. A message that a state does not expect is an error. It checks that a
-  taken command executes at most once, apart from the repeat after a core
-  reset, that no result is reported for a command that was not
-  executed, that command fields never tear, and that the handshake always
-  returns to idle.
-* The pipeline model covers the counter table cycle by cycle: ingress, engines
-  at the smallest size at which requests collide, the counter token with its
-  write entries and clear entry, the bank with its same-edge read and write,
-  and clears taken by busy and waiting holders, at two flow indices and
-  contexts two or more cycles apart. It checks ownership (one token holder),
-  data (every context sees the count a sequential model gives), order, and that
-  each clear completes.
+Pipeline model
+~~~~~~~~~~~~~~
 
-What the models leave out, and what their results showed, are reported in the
-run records. Each counterexample becomes a testbench case.
+The pipeline model steps the block one core cycle at a time, with the cycle
+numbers of section Pipeline. It holds both tables with their tokens, write
+entries and clear entry, the banks with their same-edge read and write, the
+dispatch history of the early refill, counter clears taken by waiting and by
+updating holders, snapshot reads and malformed first beats. Contexts arrive on
+two flow indices at any spacing of two cycles or more, with the meter on or
+off.
+
+The model has four engines. This is the smallest ring in which an engine is
+free again when its next context is dispatched at two-cycle spacing, and the
+forwarding depths depend only on that spacing, so a ring of six to ten engines
+passes the tokens through the same sequence of holders. Stored values are kept
+as versions, the number of newer writes of the flow, in place of counts, so
+that a stale copy can never alias the newest one.
+
+The model checks ownership (one holder for each token, writes only from the
+holder), data (every update starts from the newest count or policer entry, and
+the refill prediction agrees with the entry taken), order (writes land in
+update order), that a completed clear has landed, that a clear is taken within
+35 core cycles, that a snapshot is the table word when its data returns and
+that dispatch finds its engine free.
+
+One run with everything exceeds five minutes, so the model runs in three
+configurations. The traffic configuration has both tables and no commands. The
+commands configuration has clears, snapshot reads and malformed first beats,
+with contexts that never write the policer, which no command reads or writes.
+The third moves the policer update to cycle 11 with five entries and five
+engines, the latency of 13 that placed timing may need. Clears and snapshot
+reads are therefore never checked together with contexts that write the
+policer. The model leaves out core reset and table initialization, and with
+them unmetered contexts, as well as the arithmetic of counts and levels,
+profile and status commands, the egress and delay line, and more than two
+flows.
+
+Ring model
+~~~~~~~~~~
+
+The ring model has a ring controller and two nodes in a loop. The first node is
+complete with its core and follows ``ppe_ring_node`` and ``ppe_control``. The
+second answers frames without a handshake, so that replies of the first pass a
+further node with hop zero. The controller sends counter clears and counter
+reads only, with hops of at most one and an idle word between frames. A ring
+reset of the first node and a core reset with its initialization can start at
+any step, alone or overlapping. The second node is never reset. Profile and
+status commands, ``STATUS``, ``RESULT``, unknown ops and the content of data and
+result words are left out. Time is counted in ring cycles under the timing of
+section Control.
+
+The model checks that a reply is never taken as a command, that only a whole
+frame executes and every whole frame comes back answered, that the command
+fields never change while the core can take them, that no stale acknowledge
+completes a command, that a command runs once for each acceptance except after
+a core reset, and that the handshake returns to idle once resets stop. A
+message that a state does not expect is an error.
+
+Model results
+~~~~~~~~~~~~~
+
+The figures below come from the last ``make model`` run, with two threads and a
+limit of 300 s for each configuration. In that run every negative configuration
+failed on its named property, and the whole target took 8 min 26 s.
+
+=========================  ===========  =======  ==============================
+Passing run                States       Seconds  Configuration
+=========================  ===========  =======  ==============================
+``pipeline_traffic``       7,308,940    119      both tables, no commands
+``pipeline_commands``      9,178,284    149      clears, snapshot reads,
+                                                 malformed first beats
+``pipeline_latency_13``    547,903      7        policer update in cycle 11
+``ring``                   90,115       1        two acknowledge stages
+``ring_slow_acknowledge``  161,699      2        five acknowledge stages
+=========================  ===========  =======  ==============================
