@@ -60,29 +60,99 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional mode holds scan_en and scan_mode low"
 
-# Feed points lie on the M9 supply straps under the chip's bumps. The bumps stand on a 43.2 um grid, every
-# second strap of each rail, in staggered rows 43.2 um apart, and each 16 um pad feeds its strap at three points.
+# Feed points lie on the M9 supply straps under the chip's bumps. Each rail's bumps stand on a 43.2 um grid in
+# staggered rows 43.2 um apart, and each 16 um pad feeds every strap of its net under it at five points along
+# its height. The lists below are written by scripts/bump_sources from the final DEF.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 7.76, 16.2], ["M9", 7.76, 21.6], ["M9", 7.76, 27.0], ["M9", 50.96, 16.2], ["M9", 50.96, 21.6], ["M9", 50.96, 27.0],
-  ["M9", 94.16, 16.2], ["M9", 94.16, 21.6], ["M9", 94.16, 27.0], ["M9", 137.36, 16.2], ["M9", 137.36, 21.6], ["M9", 137.36, 27.0],
-  ["M9", 180.56, 16.2], ["M9", 180.56, 21.6], ["M9", 180.56, 27.0], ["M9", 223.76, 16.2], ["M9", 223.76, 21.6], ["M9", 223.76, 27.0],
-  ["M9", 7.76, 102.6], ["M9", 7.76, 108.0], ["M9", 7.76, 113.4], ["M9", 50.96, 102.6], ["M9", 50.96, 108.0], ["M9", 50.96, 113.4],
-  ["M9", 94.16, 102.6], ["M9", 94.16, 108.0], ["M9", 94.16, 113.4], ["M9", 137.36, 102.6], ["M9", 137.36, 108.0], ["M9", 137.36, 113.4],
-  ["M9", 180.56, 102.6], ["M9", 180.56, 108.0], ["M9", 180.56, 113.4], ["M9", 223.76, 102.6], ["M9", 223.76, 108.0], ["M9", 223.76, 113.4],
-  ["M9", 29.36, 59.4], ["M9", 29.36, 64.8], ["M9", 29.36, 70.2], ["M9", 72.56, 59.4], ["M9", 72.56, 64.8], ["M9", 72.56, 70.2],
-  ["M9", 115.76, 59.4], ["M9", 115.76, 64.8], ["M9", 115.76, 70.2], ["M9", 158.96, 59.4], ["M9", 158.96, 64.8], ["M9", 158.96, 70.2],
-  ["M9", 202.16, 59.4], ["M9", 202.16, 64.8], ["M9", 202.16, 70.2], ["M9", 245.36, 59.4], ["M9", 245.36, 64.8], ["M9", 245.36, 70.2],
+  ["M9", 5.360, 14.4], ["M9", 5.360, 18.0], ["M9", 5.360, 21.6], ["M9", 5.360, 25.2], ["M9", 5.360, 28.8], ["M9", 10.760, 14.4],
+  ["M9", 10.760, 18.0], ["M9", 10.760, 21.6], ["M9", 10.760, 25.2], ["M9", 10.760, 28.8], ["M9", 43.160, 14.4], ["M9", 43.160, 18.0],
+  ["M9", 43.160, 21.6], ["M9", 43.160, 25.2], ["M9", 43.160, 28.8], ["M9", 48.560, 14.4], ["M9", 48.560, 18.0], ["M9", 48.560, 21.6],
+  ["M9", 48.560, 25.2], ["M9", 48.560, 28.8], ["M9", 53.960, 14.4], ["M9", 53.960, 18.0], ["M9", 53.960, 21.6], ["M9", 53.960, 25.2],
+  ["M9", 53.960, 28.8], ["M9", 86.360, 14.4], ["M9", 86.360, 18.0], ["M9", 86.360, 21.6], ["M9", 86.360, 25.2], ["M9", 86.360, 28.8],
+  ["M9", 91.760, 14.4], ["M9", 91.760, 18.0], ["M9", 91.760, 21.6], ["M9", 91.760, 25.2], ["M9", 91.760, 28.8], ["M9", 97.160, 14.4],
+  ["M9", 97.160, 18.0], ["M9", 97.160, 21.6], ["M9", 97.160, 25.2], ["M9", 97.160, 28.8], ["M9", 129.560, 14.4], ["M9", 129.560, 18.0],
+  ["M9", 129.560, 21.6], ["M9", 129.560, 25.2], ["M9", 129.560, 28.8], ["M9", 134.960, 14.4], ["M9", 134.960, 18.0], ["M9", 134.960, 21.6],
+  ["M9", 134.960, 25.2], ["M9", 134.960, 28.8], ["M9", 140.360, 14.4], ["M9", 140.360, 18.0], ["M9", 140.360, 21.6], ["M9", 140.360, 25.2],
+  ["M9", 140.360, 28.8], ["M9", 172.760, 14.4], ["M9", 172.760, 18.0], ["M9", 172.760, 21.6], ["M9", 172.760, 25.2], ["M9", 172.760, 28.8],
+  ["M9", 178.160, 14.4], ["M9", 178.160, 18.0], ["M9", 178.160, 21.6], ["M9", 178.160, 25.2], ["M9", 178.160, 28.8], ["M9", 183.560, 14.4],
+  ["M9", 183.560, 18.0], ["M9", 183.560, 21.6], ["M9", 183.560, 25.2], ["M9", 183.560, 28.8], ["M9", 215.960, 14.4], ["M9", 215.960, 18.0],
+  ["M9", 215.960, 21.6], ["M9", 215.960, 25.2], ["M9", 215.960, 28.8], ["M9", 221.360, 14.4], ["M9", 221.360, 18.0], ["M9", 221.360, 21.6],
+  ["M9", 221.360, 25.2], ["M9", 221.360, 28.8], ["M9", 226.760, 14.4], ["M9", 226.760, 18.0], ["M9", 226.760, 21.6], ["M9", 226.760, 25.2],
+  ["M9", 226.760, 28.8], ["M9", 21.560, 57.6], ["M9", 21.560, 61.2], ["M9", 21.560, 64.8], ["M9", 21.560, 68.4], ["M9", 21.560, 72.0],
+  ["M9", 26.960, 57.6], ["M9", 26.960, 61.2], ["M9", 26.960, 64.8], ["M9", 26.960, 68.4], ["M9", 26.960, 72.0], ["M9", 32.360, 57.6],
+  ["M9", 32.360, 61.2], ["M9", 32.360, 64.8], ["M9", 32.360, 68.4], ["M9", 32.360, 72.0], ["M9", 64.760, 57.6], ["M9", 64.760, 61.2],
+  ["M9", 64.760, 64.8], ["M9", 64.760, 68.4], ["M9", 64.760, 72.0], ["M9", 70.160, 57.6], ["M9", 70.160, 61.2], ["M9", 70.160, 64.8],
+  ["M9", 70.160, 68.4], ["M9", 70.160, 72.0], ["M9", 75.560, 57.6], ["M9", 75.560, 61.2], ["M9", 75.560, 64.8], ["M9", 75.560, 68.4],
+  ["M9", 75.560, 72.0], ["M9", 107.960, 57.6], ["M9", 107.960, 61.2], ["M9", 107.960, 64.8], ["M9", 107.960, 68.4], ["M9", 107.960, 72.0],
+  ["M9", 113.360, 57.6], ["M9", 113.360, 61.2], ["M9", 113.360, 64.8], ["M9", 113.360, 68.4], ["M9", 113.360, 72.0], ["M9", 118.760, 57.6],
+  ["M9", 118.760, 61.2], ["M9", 118.760, 64.8], ["M9", 118.760, 68.4], ["M9", 118.760, 72.0], ["M9", 151.160, 57.6], ["M9", 151.160, 61.2],
+  ["M9", 151.160, 64.8], ["M9", 151.160, 68.4], ["M9", 151.160, 72.0], ["M9", 156.560, 57.6], ["M9", 156.560, 61.2], ["M9", 156.560, 64.8],
+  ["M9", 156.560, 68.4], ["M9", 156.560, 72.0], ["M9", 161.960, 57.6], ["M9", 161.960, 61.2], ["M9", 161.960, 64.8], ["M9", 161.960, 68.4],
+  ["M9", 161.960, 72.0], ["M9", 194.360, 57.6], ["M9", 194.360, 61.2], ["M9", 194.360, 64.8], ["M9", 194.360, 68.4], ["M9", 194.360, 72.0],
+  ["M9", 199.760, 57.6], ["M9", 199.760, 61.2], ["M9", 199.760, 64.8], ["M9", 199.760, 68.4], ["M9", 199.760, 72.0], ["M9", 205.160, 57.6],
+  ["M9", 205.160, 61.2], ["M9", 205.160, 64.8], ["M9", 205.160, 68.4], ["M9", 205.160, 72.0], ["M9", 237.560, 57.6], ["M9", 237.560, 61.2],
+  ["M9", 237.560, 64.8], ["M9", 237.560, 68.4], ["M9", 237.560, 72.0], ["M9", 242.960, 57.6], ["M9", 242.960, 61.2], ["M9", 242.960, 64.8],
+  ["M9", 242.960, 68.4], ["M9", 242.960, 72.0], ["M9", 248.360, 57.6], ["M9", 248.360, 61.2], ["M9", 248.360, 64.8], ["M9", 248.360, 68.4],
+  ["M9", 248.360, 72.0], ["M9", 5.360, 100.8], ["M9", 5.360, 104.4], ["M9", 5.360, 108.0], ["M9", 5.360, 111.6], ["M9", 5.360, 115.2],
+  ["M9", 10.760, 100.8], ["M9", 10.760, 104.4], ["M9", 10.760, 108.0], ["M9", 10.760, 111.6], ["M9", 10.760, 115.2], ["M9", 43.160, 100.8],
+  ["M9", 43.160, 104.4], ["M9", 43.160, 108.0], ["M9", 43.160, 111.6], ["M9", 43.160, 115.2], ["M9", 48.560, 100.8], ["M9", 48.560, 104.4],
+  ["M9", 48.560, 108.0], ["M9", 48.560, 111.6], ["M9", 48.560, 115.2], ["M9", 53.960, 100.8], ["M9", 53.960, 104.4], ["M9", 53.960, 108.0],
+  ["M9", 53.960, 111.6], ["M9", 53.960, 115.2], ["M9", 86.360, 100.8], ["M9", 86.360, 104.4], ["M9", 86.360, 108.0], ["M9", 86.360, 111.6],
+  ["M9", 86.360, 115.2], ["M9", 91.760, 100.8], ["M9", 91.760, 104.4], ["M9", 91.760, 108.0], ["M9", 91.760, 111.6], ["M9", 91.760, 115.2],
+  ["M9", 97.160, 100.8], ["M9", 97.160, 104.4], ["M9", 97.160, 108.0], ["M9", 97.160, 111.6], ["M9", 97.160, 115.2], ["M9", 129.560, 100.8],
+  ["M9", 129.560, 104.4], ["M9", 129.560, 108.0], ["M9", 129.560, 111.6], ["M9", 129.560, 115.2], ["M9", 134.960, 100.8], ["M9", 134.960, 104.4],
+  ["M9", 134.960, 108.0], ["M9", 134.960, 111.6], ["M9", 134.960, 115.2], ["M9", 140.360, 100.8], ["M9", 140.360, 104.4], ["M9", 140.360, 108.0],
+  ["M9", 140.360, 111.6], ["M9", 140.360, 115.2], ["M9", 172.760, 100.8], ["M9", 172.760, 104.4], ["M9", 172.760, 108.0], ["M9", 172.760, 111.6],
+  ["M9", 172.760, 115.2], ["M9", 178.160, 100.8], ["M9", 178.160, 104.4], ["M9", 178.160, 108.0], ["M9", 178.160, 111.6], ["M9", 178.160, 115.2],
+  ["M9", 183.560, 100.8], ["M9", 183.560, 104.4], ["M9", 183.560, 108.0], ["M9", 183.560, 111.6], ["M9", 183.560, 115.2], ["M9", 215.960, 100.8],
+  ["M9", 215.960, 104.4], ["M9", 215.960, 108.0], ["M9", 215.960, 111.6], ["M9", 215.960, 115.2], ["M9", 221.360, 100.8], ["M9", 221.360, 104.4],
+  ["M9", 221.360, 108.0], ["M9", 221.360, 111.6], ["M9", 221.360, 115.2], ["M9", 226.760, 100.8], ["M9", 226.760, 104.4], ["M9", 226.760, 108.0],
+  ["M9", 226.760, 111.6], ["M9", 226.760, 115.2],
 ]
 sources.VSS = [
-  ["M9", 25.76, 16.2], ["M9", 25.76, 21.6], ["M9", 25.76, 27.0], ["M9", 68.96, 16.2], ["M9", 68.96, 21.6], ["M9", 68.96, 27.0],
-  ["M9", 112.16, 16.2], ["M9", 112.16, 21.6], ["M9", 112.16, 27.0], ["M9", 155.36, 16.2], ["M9", 155.36, 21.6], ["M9", 155.36, 27.0],
-  ["M9", 198.56, 16.2], ["M9", 198.56, 21.6], ["M9", 198.56, 27.0], ["M9", 241.76, 16.2], ["M9", 241.76, 21.6], ["M9", 241.76, 27.0],
-  ["M9", 25.76, 102.6], ["M9", 25.76, 108.0], ["M9", 25.76, 113.4], ["M9", 68.96, 102.6], ["M9", 68.96, 108.0], ["M9", 68.96, 113.4],
-  ["M9", 112.16, 102.6], ["M9", 112.16, 108.0], ["M9", 112.16, 113.4], ["M9", 155.36, 102.6], ["M9", 155.36, 108.0], ["M9", 155.36, 113.4],
-  ["M9", 198.56, 102.6], ["M9", 198.56, 108.0], ["M9", 198.56, 113.4], ["M9", 241.76, 102.6], ["M9", 241.76, 108.0], ["M9", 241.76, 113.4],
-  ["M9", 4.16, 59.4], ["M9", 4.16, 64.8], ["M9", 4.16, 70.2], ["M9", 47.36, 59.4], ["M9", 47.36, 64.8], ["M9", 47.36, 70.2],
-  ["M9", 90.56, 59.4], ["M9", 90.56, 64.8], ["M9", 90.56, 70.2], ["M9", 133.76, 59.4], ["M9", 133.76, 64.8], ["M9", 133.76, 70.2],
-  ["M9", 176.96, 59.4], ["M9", 176.96, 64.8], ["M9", 176.96, 70.2], ["M9", 220.16, 59.4], ["M9", 220.16, 64.8], ["M9", 220.16, 70.2],
+  ["M9", 24.260, 14.4], ["M9", 24.260, 18.0], ["M9", 24.260, 21.6], ["M9", 24.260, 25.2], ["M9", 24.260, 28.8], ["M9", 29.660, 14.4],
+  ["M9", 29.660, 18.0], ["M9", 29.660, 21.6], ["M9", 29.660, 25.2], ["M9", 29.660, 28.8], ["M9", 35.060, 14.4], ["M9", 35.060, 18.0],
+  ["M9", 35.060, 21.6], ["M9", 35.060, 25.2], ["M9", 35.060, 28.8], ["M9", 67.460, 14.4], ["M9", 67.460, 18.0], ["M9", 67.460, 21.6],
+  ["M9", 67.460, 25.2], ["M9", 67.460, 28.8], ["M9", 72.860, 14.4], ["M9", 72.860, 18.0], ["M9", 72.860, 21.6], ["M9", 72.860, 25.2],
+  ["M9", 72.860, 28.8], ["M9", 78.260, 14.4], ["M9", 78.260, 18.0], ["M9", 78.260, 21.6], ["M9", 78.260, 25.2], ["M9", 78.260, 28.8],
+  ["M9", 110.660, 14.4], ["M9", 110.660, 18.0], ["M9", 110.660, 21.6], ["M9", 110.660, 25.2], ["M9", 110.660, 28.8], ["M9", 116.060, 14.4],
+  ["M9", 116.060, 18.0], ["M9", 116.060, 21.6], ["M9", 116.060, 25.2], ["M9", 116.060, 28.8], ["M9", 121.460, 14.4], ["M9", 121.460, 18.0],
+  ["M9", 121.460, 21.6], ["M9", 121.460, 25.2], ["M9", 121.460, 28.8], ["M9", 153.860, 14.4], ["M9", 153.860, 18.0], ["M9", 153.860, 21.6],
+  ["M9", 153.860, 25.2], ["M9", 153.860, 28.8], ["M9", 159.260, 14.4], ["M9", 159.260, 18.0], ["M9", 159.260, 21.6], ["M9", 159.260, 25.2],
+  ["M9", 159.260, 28.8], ["M9", 164.660, 14.4], ["M9", 164.660, 18.0], ["M9", 164.660, 21.6], ["M9", 164.660, 25.2], ["M9", 164.660, 28.8],
+  ["M9", 197.060, 14.4], ["M9", 197.060, 18.0], ["M9", 197.060, 21.6], ["M9", 197.060, 25.2], ["M9", 197.060, 28.8], ["M9", 202.460, 14.4],
+  ["M9", 202.460, 18.0], ["M9", 202.460, 21.6], ["M9", 202.460, 25.2], ["M9", 202.460, 28.8], ["M9", 207.860, 14.4], ["M9", 207.860, 18.0],
+  ["M9", 207.860, 21.6], ["M9", 207.860, 25.2], ["M9", 207.860, 28.8], ["M9", 240.260, 14.4], ["M9", 240.260, 18.0], ["M9", 240.260, 21.6],
+  ["M9", 240.260, 25.2], ["M9", 240.260, 28.8], ["M9", 245.660, 14.4], ["M9", 245.660, 18.0], ["M9", 245.660, 21.6], ["M9", 245.660, 25.2],
+  ["M9", 245.660, 28.8], ["M9", 251.060, 14.4], ["M9", 251.060, 18.0], ["M9", 251.060, 21.6], ["M9", 251.060, 25.2], ["M9", 251.060, 28.8],
+  ["M9", 45.860, 57.6], ["M9", 45.860, 61.2], ["M9", 45.860, 64.8], ["M9", 45.860, 68.4], ["M9", 45.860, 72.0], ["M9", 51.260, 57.6],
+  ["M9", 51.260, 61.2], ["M9", 51.260, 64.8], ["M9", 51.260, 68.4], ["M9", 51.260, 72.0], ["M9", 56.660, 57.6], ["M9", 56.660, 61.2],
+  ["M9", 56.660, 64.8], ["M9", 56.660, 68.4], ["M9", 56.660, 72.0], ["M9", 89.060, 57.6], ["M9", 89.060, 61.2], ["M9", 89.060, 64.8],
+  ["M9", 89.060, 68.4], ["M9", 89.060, 72.0], ["M9", 94.460, 57.6], ["M9", 94.460, 61.2], ["M9", 94.460, 64.8], ["M9", 94.460, 68.4],
+  ["M9", 94.460, 72.0], ["M9", 99.860, 57.6], ["M9", 99.860, 61.2], ["M9", 99.860, 64.8], ["M9", 99.860, 68.4], ["M9", 99.860, 72.0],
+  ["M9", 132.260, 57.6], ["M9", 132.260, 61.2], ["M9", 132.260, 64.8], ["M9", 132.260, 68.4], ["M9", 132.260, 72.0], ["M9", 137.660, 57.6],
+  ["M9", 137.660, 61.2], ["M9", 137.660, 64.8], ["M9", 137.660, 68.4], ["M9", 137.660, 72.0], ["M9", 143.060, 57.6], ["M9", 143.060, 61.2],
+  ["M9", 143.060, 64.8], ["M9", 143.060, 68.4], ["M9", 143.060, 72.0], ["M9", 175.460, 57.6], ["M9", 175.460, 61.2], ["M9", 175.460, 64.8],
+  ["M9", 175.460, 68.4], ["M9", 175.460, 72.0], ["M9", 180.860, 57.6], ["M9", 180.860, 61.2], ["M9", 180.860, 64.8], ["M9", 180.860, 68.4],
+  ["M9", 180.860, 72.0], ["M9", 186.260, 57.6], ["M9", 186.260, 61.2], ["M9", 186.260, 64.8], ["M9", 186.260, 68.4], ["M9", 186.260, 72.0],
+  ["M9", 218.660, 57.6], ["M9", 218.660, 61.2], ["M9", 218.660, 64.8], ["M9", 218.660, 68.4], ["M9", 218.660, 72.0], ["M9", 224.060, 57.6],
+  ["M9", 224.060, 61.2], ["M9", 224.060, 64.8], ["M9", 224.060, 68.4], ["M9", 224.060, 72.0], ["M9", 229.460, 57.6], ["M9", 229.460, 61.2],
+  ["M9", 229.460, 64.8], ["M9", 229.460, 68.4], ["M9", 229.460, 72.0], ["M9", 24.260, 100.8], ["M9", 24.260, 104.4], ["M9", 24.260, 108.0],
+  ["M9", 24.260, 111.6], ["M9", 24.260, 115.2], ["M9", 29.660, 100.8], ["M9", 29.660, 104.4], ["M9", 29.660, 108.0], ["M9", 29.660, 111.6],
+  ["M9", 29.660, 115.2], ["M9", 35.060, 100.8], ["M9", 35.060, 104.4], ["M9", 35.060, 108.0], ["M9", 35.060, 111.6], ["M9", 35.060, 115.2],
+  ["M9", 67.460, 100.8], ["M9", 67.460, 104.4], ["M9", 67.460, 108.0], ["M9", 67.460, 111.6], ["M9", 67.460, 115.2], ["M9", 72.860, 100.8],
+  ["M9", 72.860, 104.4], ["M9", 72.860, 108.0], ["M9", 72.860, 111.6], ["M9", 72.860, 115.2], ["M9", 78.260, 100.8], ["M9", 78.260, 104.4],
+  ["M9", 78.260, 108.0], ["M9", 78.260, 111.6], ["M9", 78.260, 115.2], ["M9", 110.660, 100.8], ["M9", 110.660, 104.4], ["M9", 110.660, 108.0],
+  ["M9", 110.660, 111.6], ["M9", 110.660, 115.2], ["M9", 116.060, 100.8], ["M9", 116.060, 104.4], ["M9", 116.060, 108.0], ["M9", 116.060, 111.6],
+  ["M9", 116.060, 115.2], ["M9", 121.460, 100.8], ["M9", 121.460, 104.4], ["M9", 121.460, 108.0], ["M9", 121.460, 111.6], ["M9", 121.460, 115.2],
+  ["M9", 153.860, 100.8], ["M9", 153.860, 104.4], ["M9", 153.860, 108.0], ["M9", 153.860, 111.6], ["M9", 153.860, 115.2], ["M9", 159.260, 100.8],
+  ["M9", 159.260, 104.4], ["M9", 159.260, 108.0], ["M9", 159.260, 111.6], ["M9", 159.260, 115.2], ["M9", 164.660, 100.8], ["M9", 164.660, 104.4],
+  ["M9", 164.660, 108.0], ["M9", 164.660, 111.6], ["M9", 164.660, 115.2], ["M9", 197.060, 100.8], ["M9", 197.060, 104.4], ["M9", 197.060, 108.0],
+  ["M9", 197.060, 111.6], ["M9", 197.060, 115.2], ["M9", 202.460, 100.8], ["M9", 202.460, 104.4], ["M9", 202.460, 108.0], ["M9", 202.460, 111.6],
+  ["M9", 202.460, 115.2], ["M9", 207.860, 100.8], ["M9", 207.860, 104.4], ["M9", 207.860, 108.0], ["M9", 207.860, 111.6], ["M9", 207.860, 115.2],
+  ["M9", 240.260, 100.8], ["M9", 240.260, 104.4], ["M9", 240.260, 108.0], ["M9", 240.260, 111.6], ["M9", 240.260, 115.2], ["M9", 245.660, 100.8],
+  ["M9", 245.660, 104.4], ["M9", 245.660, 108.0], ["M9", 245.660, 111.6], ["M9", 245.660, 115.2], ["M9", 251.060, 100.8], ["M9", 251.060, 104.4],
+  ["M9", 251.060, 108.0], ["M9", 251.060, 111.6], ["M9", 251.060, 115.2],
 ]
