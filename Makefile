@@ -14,7 +14,7 @@ BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
-.PHONY: all synth floorplan scan global place report picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan scan global place report picture picture-final ci-flow clean-flow FORCE
 
 all: place report picture
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -24,6 +24,7 @@ global: $(BUILD)/global/global.odb
 place: $(BUILD)/detailed/detailed.odb
 report: $(BUILD)/report/groups.rpt
 picture: $(BUILD)/picture/layout.png
+picture-final: runs/layout.png
 
 # Content stamps. A stage runs again when the digest of its input files and settings changes, whatever the
 # files' dates, because its checkpoint depends on the stamp alone and the stamp is rewritten only on a change.
@@ -90,6 +91,16 @@ $(BUILD)/picture/layout.png: $(BUILD)/picture/inputs.sha256
 	@STAGE_IN=$(BUILD)/detailed/detailed.def REPORTS=$(@D) $(call view_run,flow/picture.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@for image in layout grid density congestion; do test -s $(@D)/$$image.png || { echo "picture: $$image.png not written"; exit 1; }; done
 
+# pictures of the routed layout, and the small one that the README shows
+$(eval $(call stamp,picture_final,flow/picture.tcl $(BUILD)/final/final.odb,LEF_FILES VIEW_VERSION))
+$(BUILD)/picture_final/layout.png: $(BUILD)/picture_final/inputs.sha256
+	@echo "picture_final: drawing"; rm -f $(@D)/*.png
+	@STAGE_IN=$(BUILD)/final/final.def REPORTS=$(@D) $(call view_run,flow/picture.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@for image in layout grid density congestion; do test -s $(@D)/$$image.png || { echo "picture_final: $$image.png not written"; exit 1; }; done
+
+runs/layout.png: $(BUILD)/picture_final/layout.png
+	convert $< -resize 800x $@
+
 # CI: through global placement, then the checks on its logs and reports. A log or report that is missing
 # counts as a failed check.
 CI_REPORTS = macros/reports/macros.rpt pdn/reports/supply.rpt pins/reports/pins.rpt \
@@ -115,3 +126,4 @@ clean-flow:
 
 # later stages, which build on the stage rules above
 -include mk/backend.mk
+-include mk/views.mk
