@@ -1,0 +1,1 @@
+/^  PIN out_valid$/,/^  END out_valid$/d
