@@ -68,9 +68,10 @@ Supply
 The supply pins are the M9 straps (``VDD`` and ``VSS``) over the whole block.
 The chip joins each strap from its bumps. Signals inside the block use M1 to
 M7, and the abstract obstructs M1 to M9 except at the pins. The static drop
-limit of 3% per rail is shared, and the block keeps to 1.5% from its M9 pins
-down, so the chip's bumps and grid must deliver the supply to those pins within
-the other 1.5%.
+of 3% per rail is judged from assumed bump positions on the M9 straps: each
+rail's bumps on a 43.2 um grid in staggered rows 43.2 um apart, with 16 um
+pads. The chip must place its bumps on that map, or show by its own analysis
+that the drop inside the block stays within the limit with the bumps it has.
 
 Register ring
 -------------
@@ -94,6 +95,13 @@ polarity. Only the clearing flops of the two reset synchronizers are left off
 the chains, and no chain ends on the first stage of a synchronizer.
 ``scan_out`` is driven low until the chains are stitched in the layout.
 
+Placement
+---------
+
+The block must be placed at multiples of 8.64 um in x and y, a common multiple
+of every routing pitch and of the 0.27 um row height, so that the top's router
+reaches its pins on track.
+
 Hand-off views
 --------------
 
@@ -102,7 +110,8 @@ The Makefile builds all views from a clean checkout.
 ============  ================================================================
 View          Content
 ============  ================================================================
-GDS           the final layout, macros merged
+GDS           the final layout; the register files have no layout and stay
+              black boxes
 LEF           abstract with pins, M9 supply straps and obstructions
 Liberty       timing model of the ports, one file per corner
 netlist       the final netlist, scan included
