@@ -42,9 +42,10 @@ export SITE = asap7sc7p5t
 export CORE_UTILIZATION = 46
 export DIE_ASPECT = 2
 export CORE_MARGIN = 2.16
-# core size in um, which freezes the outline, or empty to size it from the netlist
-export CORE_WIDTH =
-export CORE_HEIGHT =
+# core size in um, frozen with the RTL at commit b30ceeb (46% of its scan-flop area and the macros);
+# empty sizes it from the netlist
+export CORE_WIDTH = 250.56
+export CORE_HEIGHT = 123.12
 
 # regions from west to east, in um
 export INGRESS_WIDTH = 15
