@@ -635,6 +635,12 @@ registers before the RTL raised the estimate to about 10,500 um2 of cells and
 as its scan flop. With the macros that is 14,125 um2, and at 46% the first
 floorplan sets a core of 250.02 x 122.85 um.
 
+The RTL was frozen at commit b30ceeb, whose netlist has 9,064.3 um2 of cells
+counted as scan flops. At 46% that sets the outline: a core of
+250.56 x 123.12 um in a die of 254.88 x 127.44 um (32,482 um2), with a margin
+of 2.16 um. The flow's settings fix this core size, so a later netlist keeps
+the outline.
+
 Regions
 ~~~~~~~
 
@@ -753,30 +759,41 @@ the edge is not pin-bound. The supply pins are the M9 straps.
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and a mesh
-on M8 and M9. The macros' supply pins are M4 stripes, which the M5 straps meet
-over each macro. The M9 straps are the block's supply pins (``VDD`` and
-``VSS``), and the chip joins them from its bumps.
+The grid has M1 and M2 rails along the cell rows, straps on M5, M6 and M7, and
+a mesh on M8 and M9. The M9 straps are the block's supply pins (``VDD`` and
+``VSS``), and the chip joins them from its bumps. The macros' supply pins are
+M4 stripes across their full width, which the M5 straps meet over each macro.
+Each layer joins the next one up at every crossing of straps of the same net,
+so no via stack skips a layer.
 
-The macros take 57 mW for the drop analysis (16 x 3 mW and 6 x 1.5 mW). The
-two clusters carry 48 mW of it in about 13,000 um2, about 3.7 W/mm2 before any
-logic. The M5 and M6 straps are therefore placed at least as densely over the
-clusters as over the engines. The logic's share comes from the sustained
-workload's activity.
+=======  ==========  ==========  ==========  ===========================
+Layer    Direction   Width (um)  Pitch (um)  Role
+=======  ==========  ==========  ==========  ===========================
+M1, M2   rows        0.018       0.27        cell rails
+M5       vertical    0.12        2.7         meets the macros' M4 pins
+M6       horizontal  0.288       5.4         joins M5 to M7
+M7       vertical    0.544       5.4         joins M6 to M8
+M8       horizontal  1.7         5.4         mesh
+M9       vertical    1.7         5.4         mesh and supply pins
+=======  ==========  ==========  ==========  ===========================
+
+The pitch is that of a pair of straps, one of each net. M8 and M9 are as wide
+as their 1 um spacing to the other net allows.
 
 The static drop limit is 3% of the supply on each rail, 21 mV at the nominal
-0.7 V. The block and the chip grid above it are in series, so the limit is
-shared. The block's own share, from its M9 pins to the cell rails, is 1.5%
-(10.5 mV), and the chip keeps the other 1.5% from the bumps to those pins.
+0.7 V, judged from the chip's bumps to every cell and macro pin. The bumps
+are assumed on a 43.2 um grid for each rail, in staggered rows 43.2 um apart,
+with 16 um pads, and every M9 strap of a bump's net under its pad is fed along
+the pad's height. Sign-off adds the specification's macro power (3 mW for each
+128x64 and 1.5 mW for each 32x46) to what the macros' Liberty states, so the
+macros draw about 186 mW of the block's 203 mW at the workload, most of it
+in the two clusters and the delay line. These figures rest on the macros'
+typical-only view and are estimates.
 
-=======================  ========  =======
-Part of the block grid   Share     mV
-=======================  ========  =======
-M8 and M9 mesh           0.3%      2.1
-M5 and M6 straps         0.6%      4.2
-vias and M1, M2 rails    0.6%      4.2
-block total              1.5%      10.5
-=======================  ========  =======
+The worst drop lies at the delay line's macros, far from the middle row of
+bumps. The whole sign-off run of commit 3e1fc74 gave 2.15% on ``VDD`` and
+1.75% on ``VSS``. With M7 and M8 at 10.8 um, M9 at 21.6 um and M5 at 5.4 um,
+the same run gave 6.16%.
 
 Timing budgets
 --------------
