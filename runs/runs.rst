@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off on the whole design. Slack is at the slow corner for setup
+and the fast corner for hold, in ps. Area is the standard-cell area in um2, as synthesized for runs 1 and 2. The records beside this file give
+the causes and fixes.
+
+=====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
+run    content                      stage       WNS       TNS   hold    overflow  DRC    area     record
+=====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
+1      ``ENGINES`` = 8, commit      synthesis   n/a       n/a   n/a     n/a       n/a    6,755    r01
+       0400691
+2      ``ENGINES`` = 10, commit     placement   +3.1      0     n/a     2         n/a    8,052    r01, r02
+       b30ceeb                                                          tracks
+3      first back end, stacked      routed      +28.4     0     +7.7    0         271    10,360   r03
+       grid vias
+4      M7 straps, commit d129b23    sign-off    +31.0     0     +6.8    0         0      10,400   r04
+5      denser grid, commit 3e1fc74  sign-off    +40.3     0     +5.6    0         0      10,389   r05
+=====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
+
+Run 4 failed only the static drop (6.16%). Run 5 ended in SIGNOFF PASS.

@@ -1,0 +1,84 @@
+# redondo-ppe
+
+redondo-ppe is the stateful flow-update stage of one 200G port of an 800G SmartNIC packet pipeline. For every
+context it hashes the 128-bit flow key to one of 1,024 flows, updates that flow's packet and byte counters and
+its policer, and writes the new counts and the policer color into the first beat. Contexts leave in order, each
+after exactly 12 cycles, at up to one context every two cycles (531 million contexts per second at 1.0625 GHz).
+Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
+order. The block is implemented flat in ASAP7 with 22 macros.
+
+![Routed layout, 254 x 127 um](runs/layout.png)
+
+The routed layout above is drawn by `make picture-final` from the final DEF. West to east: ingress, counter
+table banks, engine ring, policer table banks, delay line and egress.
+
+## Status
+
+The block is signed off: the whole `signoff run signoff/redondo_ppe.toml` on the layout of commit 3e1fc74
+ended in SIGNOFF PASS, with 28 checks passed and none pending (24 minutes at eight threads, figures in
+[runs/signoff.csv](runs/signoff.csv), excerpts in [runs/signoff/](runs/signoff/)). The register files have a
+typical-only timing view and no layout, so slack through them, power and static drop are estimates, and DRC
+and LVS treat them as black boxes. The RTL is frozen at commit b30ceeb: later RTL changes need a reason from
+a report, a review or a failing test. The project's own checks in the table passed on the same build, as did the four-state reset check, the scan chain flush through all nine chains of the final netlist and the read-back of the hand-off views.
+
+The design has 50,560 logic cells (`ENGINES` = 10), 13,894 flops in nine scan chains and 22 macros, in a die
+of 254.88 x 127.44 um (32,482 um2). Utilization is 45.94% at the floorplan and 50.8% after routing.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, commit 3e1fc74 |
+| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, commit 3e1fc74 |
+| starting utilization | 46% | 45.94% | `scripts/check_utilization`, scan-swap DEF, same build |
+| SLVT share of cells | at most 35% | 8.3% synthesized, 5.4% final | `scripts/check_slvt`, same build |
+| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, commit 3e1fc74 |
+| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, same build |
+| first beat out after first beat in | at most 13 cycles, equal | 12 in every run, spread 0 | bench `latency_longest` and `latency_shortest`, sign-off `goals` |
+| throughput | one context per two cycles | 500 contexts per 1,000 cycles | bench `contexts_per_kcycle`, run `test=workload` |
+| bench on the final netlist | every run passes | 11 runs from four starts | sign-off `gatesim`, commit 3e1fc74 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants` |
+
+## Documents
+
+| document | content |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | specification: pipeline, tables, tokens, floorplan, clocking, budgets |
+| [doc/interface.rst](doc/interface.rst) | ports, context format, register ring, commands, resets and collisions |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
+| [model/README.rst](model/README.rst) | protocol models |
+| [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
+| [runs/](runs/) | run table, run records and sign-off report excerpts |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst). `make model` also needs Debian's `rumur` package, which it installs when
+missing.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the project's own check tests, the sign-off groups lock, design, bench, coverage and mutants, the flow
+through global placement with its constraint, macro and supply checks, the equivalence of that netlist with the
+RTL, `signoff run --early` on the synthesized netlist and the placed layout, and the floorplan, utilization,
+SLVT and bank-depth checks.
+
+Other targets:
+
+| target | result |
+|---|---|
+| `make place` | synthesis to detailed placement, one checkpoint per stage under `build/redondo_ppe/` |
+| `make gds` | scan stitching, clock trees, routing, routed ECO, fill, final netlist, DEF and GDS |
+| `make signoff` | the whole flow from a clean checkout and a whole `signoff run`, with the project's own checks |
+| `make views` | hand-off views under `build/redondo_ppe/views/` |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make check-xprop` | four-state simulation: no control output unknown after either reset |
+| `make scan-flush` | shift a pattern through all nine chains of the final netlist |
+
+A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder, and one
+command rebuilds every result from committed files.
