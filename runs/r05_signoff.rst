@@ -45,9 +45,13 @@ precomputed at dispatch for the policer update. The worst hold paths at FF are s
 neighbouring flops of a chain, which the clock tree and hold repair leave at +5.6 ps.
 
 What was not checked here: the register files' own layout and timing (typical-only views, black boxes in
-DRC and LVS), current density (the kit states no limit), glitch power, and the whole ``make signoff``
-target, whose steps (``make gds``, ``make views``, this run, ``make check-views`` and the project's own
-checks) were run one at a time.
+DRC and LVS), current density (the kit states no limit) and glitch power.
+
+``make signoff`` was then run once in a clean clone of commit affd451, which also freezes the outline in the
+flow's settings (29 minutes). It rebuilt every stage, gave a final DEF byte-identical to the one above and
+ended with SIGNOFF PASS, ``record`` passing on all 21 figures, and 11 of 11 steps passed, the project's own
+checks included (``make_signoff.txt``). ``lock`` was not applicable there because the clone had no locked
+copy beside it. It passes in the working checkout.
 
 Power by unit, from ``power/instances.tsv`` of this run by ``scripts/power_by_unit``, is in
 ``power_by_unit.txt``. It holds the cells and the macros' Liberty power; the 57 mW that sign-off adds for the

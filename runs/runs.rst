@@ -16,6 +16,8 @@ run    content                      stage       WNS       TNS   hold    overflow
        grid vias
 4      M7 straps, commit d129b23    sign-off    +31.0     0     +6.8    0         0      10,400   r04
 5      denser grid, commit 3e1fc74  sign-off    +40.3     0     +5.6    0         0      10,389   r05
+6      clean clone, commit affd451  sign-off    +40.3     0     +5.6    0         0      10,389   r05
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
-Run 4 failed only the static drop (6.16%). Run 5 ended in SIGNOFF PASS.
+Run 4 failed only the static drop (6.16%). Runs 5 and 6 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
+clean checkout.

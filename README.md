@@ -19,7 +19,7 @@ ended in SIGNOFF PASS, with 28 checks passed and none pending (24 minutes at eig
 [runs/signoff.csv](runs/signoff.csv), excerpts in [runs/signoff/](runs/signoff/)). The register files have a
 typical-only timing view and no layout, so slack through them, power and static drop are estimates, and DRC
 and LVS treat them as black boxes. The RTL is frozen at commit b30ceeb: later RTL changes need a reason from
-a report, a review or a failing test. The project's own checks in the table passed on the same build, as did the four-state reset check, the scan chain flush through all nine chains of the final netlist and the read-back of the hand-off views.
+a report, a review or a failing test. The project's own checks in the table passed on the same build, as did the four-state reset check, the scan chain flush through all nine chains of the final netlist and the read-back of the hand-off views. `make signoff` in a clean clone of commit affd451 rebuilt the same layout and passed all 11 of its steps, SIGNOFF PASS among them.
 
 The design has 50,560 logic cells (`ENGINES` = 10), 13,894 flops in nine scan chains and 22 macros, in a die
 of 254.88 x 127.44 um (32,482 um2). Utilization is 45.94% at the floorplan and 50.8% after routing.
