@@ -17,7 +17,7 @@ The largest currents in ``ir/VDD.current.csv`` ran along single M9 straps from t
 tens of micrometres of a 1.6 um strap) and through the one M5 strap that met each delay-line macro. The M8
 and M9 straps repeated only every 10.8 and 21.6 um, and M7 every 10.8 um.
 
-Two grid changes were judged on a separate build (``BUILD=build/lead/pdn_trial``) with
+Two grid changes were judged on a separate build folder (``make gds BUILD=...``) with
 ``signoff run --only power,ir``:
 
 =========================================================  ==========  ==========  ===========
