@@ -3,7 +3,7 @@ include tools/flow.mk
 -include model/model.mk
 -include mk/checks.mk
 -include tools/xprop.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include mk/xprop.mk
 
 SHELL = /bin/bash

@@ -101,3 +101,9 @@ max = 13
 figure = "latency_spread"
 value = "bench_max_latency_longest - bench_min_latency_shortest"
 max = 0
+
+# outline frozen with the RTL: 254.88 x 127.44 um, from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32481
+max = 32482
