@@ -44,9 +44,10 @@ if {$part eq "abstract"} {
   read_lef $::env(TECH_LEF)
   read_lef [lindex $::env(CELL_LEFS) 0]
   read_lef $::env(CHECK_LEF)
-  define_corners slow fast
-  read_liberty -corner slow $views/${design}_slow.lib
-  read_liberty -corner fast $views/${design}_fast.lib
+  define_corners {*}$::env(VIEW_CORNERS)
+  foreach corner $::env(VIEW_CORNERS) {
+    read_liberty -corner $corner $views/${design}_$corner.lib
+  }
 
   # a top with one instance of the block, its ports wired straight through
   set top [open $reports/top.v w]
@@ -78,7 +79,7 @@ if {$part eq "abstract"} {
       lappend violations "the LEF has no supply pin $supply"
     }
   }
-  foreach corner {slow fast} {
+  foreach corner $::env(VIEW_CORNERS) {
     set names [lmap pin [get_lib_pins ${design}_$corner/$design/*] {get_name $pin}]
     set pins [lmap name $names {if {[lsearch -glob $names "$name\\\[*"] >= 0} continue; set name}]
     compare "the $corner model" $bits $pins
@@ -145,12 +146,8 @@ if {$part eq "abstract"} {
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach lib $::env(LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  foreach lib $::env(CHECK_LIB_FILES) {
+    read_liberty $lib
   }
   read_verilog $views/$design.v
   link_design $design
@@ -166,11 +163,28 @@ if {$part eq "abstract"} {
     lappend violations "$unbound instances have no Liberty cell"
   }
 
-  # One set of constraints a session, because a second mode in one session stops the timer.
-  set ::clock_tree_built 1
-  read_sdc $views/${design}_$part.sdc
-  read_spef -corner slow $::env(CHECK_SLOW_SPEF)
-  read_spef -corner fast $::env(CHECK_FAST_SPEF)
+  # The view must stand alone in plain commands, so nothing else is sourced, and every message of the
+  # reader is a fault. The timer's report stream carries its messages, and the reader's own errors are
+  # caught.
+  set view [open $::env(CHECK_SDC)]
+  set lines [split [read $view] "\n"]
+  close $view
+  foreach line $lines {
+    if {[regexp {^\s*(source|include|set|if|foreach|for|while|proc|eval)\s} $line]} {
+      lappend violations "the view is not plain SDC: $line"
+    }
+  }
+  set ::sdc_error ""
+  set failed [with_output_to_variable messages [list catch [list read_sdc $::env(CHECK_SDC)] ::sdc_error]]
+  if {$failed} {
+    lappend violations "read_sdc stops: $::sdc_error"
+  }
+  foreach message [lsort -unique [split [string trim $messages] "\n"]] {
+    if {$message ne ""} {
+      lappend violations "read_sdc: $message"
+    }
+  }
+  read_spef $::env(CHECK_SPEF)
 
   # Parasitics on every net with a driver and a load. An output on no net or on a net without a load
   # (an unused macro or adder output) has no wire to extract.
@@ -198,11 +212,15 @@ if {$part eq "abstract"} {
   }
   lappend figures "$drivers outputs without parasitics, [expr {$drivers - $loaded}] of them unloaded"
 
-  foreach corner {slow fast} {
-    set handle [sta::find_scene $corner]
-    lappend figures [format "%s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $handle max]}] [expr {1e12 * [sta::worst_slack_scene $handle min]}]]
+  # port delays as the view resolves them
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay -clock (\S+) -(max|min) (\S+) \[get_ports (\{[^\}]*\}|\S+)\]$} $line \
+        -> direction clock side delay ports]} {
+      lappend figures [format "%s delay %s %s %7.1f ps: %s" $direction $clock $side $delay [string trim $ports "{}"]]
+    }
   }
+
+  lappend figures [format "setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
 set report [open $reports/$part.rpt w]
