@@ -49,7 +49,9 @@
       "tb/ppe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/limits_preload.txt"
+    ],
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
@@ -63,7 +65,8 @@
       "+test=init",
       "+test=malformed",
       "+test=time",
-      "+test=ring"
+      "+test=ring",
+      "+test=limits +preload=tests/cases/limits_preload.txt"
     ]
   },
   "spec": "doc/spec.rst",

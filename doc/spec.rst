@@ -962,6 +962,22 @@ between the longest and the shortest over all runs.
        frames cut after one and two words, profile and status counter reads,
        and commands refused as busy while one waits over a core reset.
      - R12, R16
+   * - limits
+     - Counter and policer entries are placed in the banks before traffic.
+       With ``+preload`` the register-file models load the words of
+       ``tests/cases/limits_preload.txt`` once the table initialization has
+       written every row, and the reference model takes the same words. The
+       preloaded counters are read back over the ring. The counter cases wrap
+       the packet count from 2^24 - 1, take the byte count to exactly 2^40
+       with 65,535-byte frames, wrap both counts at once and carry into bits
+       23 and 39. The policer cases start from the largest level and from the
+       lowest (minus the largest excess burst) at rates 0, 1 and 65,535. They
+       include a refill at rate 1 that ends 1/256 byte short of full or
+       exactly full, products of 2^28 or more whose low 28 bits are 1,
+       elapsed times of 2^28 + 1, 2^31 - 1 and 2^31, and frames of 0 and
+       65,535 bytes. Every color and count, and every counter read after the
+       traffic, must also equal a value worked by hand.
+     - R4
 
 In every run each output beat and ring word is checked against the reference
 model, including the cycle in which it leaves. The review rows are those of

@@ -327,6 +327,21 @@ package ppe_model;
       applied_signature ^= mix(64'(change.id) + 64'h5555);
     endfunction
 
+    // an entry placed in a bank before any traffic
+    function void preload(bit policer, int index, logic [63:0] word);
+      longint preloaded_level;
+      if (!policer) begin
+        touch(0, index, counter[index], word);
+        counter[index] = word;
+      end else begin
+        preloaded_level = longint'(signed'(word[27:0]));
+        touch(1, index, level[index], preloaded_level);
+        touch(2, index, last_time[index], word[59:28]);
+        level[index] = preloaded_level;
+        last_time[index] = word[59:28];
+      end
+    endfunction
+
     // returns the first beat that the block must send for this context
     function logic [255:0] step(logic [255:0] beat, logic [31:0] now);
       logic [9:0] index;
@@ -431,6 +446,11 @@ package ppe_model;
       foreach (histories[h]) histories[h].forget(change.id);
       merge_equal();
       change.closed = 1;
+    endfunction
+
+    function void preload(bit policer, int index, logic [63:0] word);
+      foreach (histories[h]) histories[h].preload(policer, index, word);
+      observe();
     endfunction
 
     function void malformed();

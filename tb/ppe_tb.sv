@@ -148,6 +148,16 @@ module ppe_tb;
   longint       command_cycle;
   bit           done_deadline;
 
+  typedef struct {
+    logic [9:0]  index;
+    logic [1:0]  color;
+    logic [23:0] packets;
+    logic [39:0] bytes;
+  } limit_step_t;
+
+  limit_step_t  limit_steps [$];
+  logic [63:0]  preloaded_counters [int];
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR %0t ps: %s", $time, message);
@@ -1709,6 +1719,170 @@ module ppe_tb;
     report_group("busy status", errors_before, "commands refused while one is pending");
   endtask
 
+  // The register-file models place the same words once the initialization has ended, and a counter or
+  // policer entry is named by its macro instance and row.
+  function automatic void preload_model(string path);
+    int file;
+    string line;
+    string name;
+    int row;
+    logic [63:0] word;
+    int index;
+    bit policer;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("preload file %s cannot be opened", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s", name) != 1) continue;
+      index = -1;
+      if ($sscanf(line, "%s %d %h", name, row, word) == 3 && row >= 0 && row < 128) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          if (name == $sformatf("u_counter_table.g_bank[%0d].u_bank.u_macro", bank)) begin
+            index = row * 8 + bank;
+            policer = 0;
+          end
+          if (name == $sformatf("u_policer_table.g_bank[%0d].u_bank.u_macro", bank)) begin
+            index = row * 8 + bank;
+            policer = 1;
+          end
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("preload file %s: line '%s' is not a bank instance, a row and a word", path, line));
+      end else begin
+        model.preload(policer, index, word);
+        if (!policer) preloaded_counters[index] = word;
+      end
+    end
+    $fclose(file);
+  endfunction
+
+  function automatic void limit_step(logic [9:0] index, int length, int profile, logic [31:0] stamp,
+                                     logic [1:0] color, logic [23:0] packets, logic [39:0] bytes);
+    limit_step_t step;
+    queue_context_at(key_for(index), length, profile, stamp);
+    step.index = index;
+    step.color = color;
+    step.packets = packets;
+    step.bytes = bytes;
+    limit_steps.push_back(step);
+  endfunction
+
+  // compares the drained outputs with the steps, then reads every counter that the steps touched
+  task automatic check_limit_steps(string name);
+    logic [63:0] expected [int];
+    logic [63:0] value;
+    logic [255:0] beat;
+    if (outputs.size() != limit_steps.size()) begin
+      fail($sformatf("%s: %0d contexts left, expected %0d", name, outputs.size(), limit_steps.size()));
+      return;
+    end
+    foreach (limit_steps[i]) begin
+      beat = outputs[i];
+      if (beat[COLOR_LSB +: 2] != limit_steps[i].color || beat[PACKETS_LSB +: 24] != limit_steps[i].packets
+          || beat[BYTES_LSB +: 40] != limit_steps[i].bytes)
+        fail($sformatf("%s: context %0d of flow %h gives %s, expected color %0d packets %0d bytes %0d", name, i,
+                       limit_steps[i].index, describe(beat), limit_steps[i].color, limit_steps[i].packets, limit_steps[i].bytes));
+      expected[limit_steps[i].index] = {limit_steps[i].bytes, limit_steps[i].packets};
+    end
+    foreach (expected[index]) begin
+      ring_read(OP_COUNTER_READ, 10'(index), $sformatf("%s read of flow %h", name, 10'(index)), value);
+      if (value !== expected[index])
+        fail($sformatf("%s: counter of flow %h reads packets %0d bytes %0d, expected packets %0d bytes %0d", name, 10'(index),
+                       value[23:0], value[63:24], expected[index][23:0], expected[index][63:24]));
+    end
+  endtask
+
+  // counter wraps and policer arithmetic limits, from entries preloaded into the banks
+  task automatic test_limits();
+    string preload_file;
+    logic [63:0] value;
+    logic [31:0] stamp;
+    int errors_before;
+    start_up();
+    write_profile(3, profile_word(0, 16'h0100, 1000, 1000));
+    write_profile(10, profile_word(1, 16'hffff, 19'h7ffff, 19'h7ffff));
+    write_profile(11, profile_word(1, 16'h0001, 65535, 19'h7ffff));
+    write_profile(12, profile_word(1, 16'hffff, 65535, 19'h7ffff));
+    write_profile(13, profile_word(1, 16'h0000, 19'h7ffff, 19'h7ffff));
+    drain();
+    errors_before = errors;
+    if ($value$plusargs("preload=%s", preload_file)) begin
+      preload_model(preload_file);
+    end else begin
+      fail("limits: no preload file, +preload is missing");
+    end
+    foreach (preloaded_counters[index]) begin
+      ring_read(OP_COUNTER_READ, 10'(index), $sformatf("preloaded counter of flow %h", 10'(index)), value);
+      if (value !== preloaded_counters[index]) fail($sformatf("limits: preloaded counter of flow %h reads %h", 10'(index), value));
+    end
+    if (preloaded_counters.num() == 0) fail("limits: the preload file holds no counter entry");
+    report_group("preload", errors_before, $sformatf("%0d counter entries read back before traffic", preloaded_counters.num()));
+
+    // counters, meter off
+    errors_before = errors;
+    outputs.delete();
+    limit_steps.delete();
+    limit_step(10'h000, 64, 3, 32'h0, UNMETERED, 24'h000000, 40'd1064);
+    limit_step(10'h000, 64, 3, 32'h0, UNMETERED, 24'h000001, 40'd1128);
+    limit_step(10'h3ff, 65535, 3, 32'h0, UNMETERED, 24'h001235, 40'd0);
+    limit_step(10'h3ff, 0, 3, 32'h0, UNMETERED, 24'h001236, 40'd0);
+    limit_step(10'h3ff, 65535, 3, 32'h0, UNMETERED, 24'h001237, 40'd65535);
+    limit_step(10'h2a3, 1, 3, 32'h0, UNMETERED, 24'h000000, 40'd0);
+    limit_step(10'h2a3, 2, 3, 32'h0, UNMETERED, 24'h000001, 40'd2);
+    limit_step(10'h155, 100, 3, 32'h0, UNMETERED, 24'h800000, 40'h80_0000_005a);
+    drain();
+    check_limit_steps("counter limits");
+    report_group("counter limits", errors_before, "packet count past 2^24 - 1, byte count to 2^40 and past it, both at once, carries into bits 23 and 39");
+
+    // lowest level, exactly minus the largest excess burst
+    errors_before = errors;
+    outputs.delete();
+    limit_steps.delete();
+    stamp = 32'h1234_5678;
+    limit_step(10'h001, 100, 10, stamp, YELLOW, 1, 100);
+    limit_step(10'h001, 1, 10, stamp, RED, 2, 101);
+    limit_step(10'h001, 0, 10, stamp, YELLOW, 3, 101);
+
+    // rate 1 from the lowest level, a 1/256 byte short of full and exactly full
+    stamp = 32'h0000_1000 + 32'd150_994_431;
+    limit_step(10'h3fe, 65535, 11, stamp, YELLOW, 1, 65535);
+    limit_step(10'h3fe, 0, 11, stamp, YELLOW, 2, 65535);
+    limit_step(10'h10a, 65535, 11, stamp + 32'd1, GREEN, 1, 65535);
+    limit_step(10'h10a, 0, 11, stamp + 32'd1, GREEN, 2, 65535);
+
+    // largest rate, products past 2^28 whose low 28 bits are 1, and elapsed 2^28 + 1 and 2^31 - 1
+    stamp = 32'hf100_0000 + 32'd268_369_919;
+    limit_step(10'h20b, 65535, 12, stamp, GREEN, 1, 65535);
+    limit_step(10'h20b, 1, 12, stamp, YELLOW, 2, 65536);
+    stamp = 32'h4000_0000 + 32'h1000_0001;
+    limit_step(10'h30c, 65535, 12, stamp, GREEN, 1, 65535);
+    limit_step(10'h30c, 1, 12, stamp, YELLOW, 2, 65536);
+    stamp = 32'h9000_0000 + 32'h7fff_ffff;
+    limit_step(10'h06d, 65535, 12, stamp, GREEN, 1, 65535);
+    limit_step(10'h06d, 1, 12, stamp, YELLOW, 2, 65536);
+
+    // rate 0 from the lowest level, elapsed 2^31 - 1 and 2^31
+    stamp = 32'h2000_0000 + 32'h7fff_ffff;
+    limit_step(10'h0fe, 1, 13, stamp, RED, 1, 1);
+    limit_step(10'h0fe, 0, 13, stamp, YELLOW, 2, 1);
+    limit_step(10'h1f7, 65535, 13, stamp + 32'd1, GREEN, 1, 65535);
+    limit_step(10'h1f7, 65535, 13, stamp + 32'd1, GREEN, 2, 131070);
+
+    // largest level, with a refill that takes the sum past 2^28 and with none
+    stamp = 32'h5555_0000 + 32'd4096;
+    limit_step(10'h288, 65535, 12, stamp, GREEN, 1, 65535);
+    limit_step(10'h288, 1, 12, stamp, YELLOW, 2, 65536);
+    stamp = 32'h6000_0000;
+    limit_step(10'h333, 65535, 11, stamp, GREEN, 1, 65535);
+    limit_step(10'h333, 1, 11, stamp, YELLOW, 2, 65536);
+    drain();
+    check_limit_steps("policer limits");
+    report_group("policer limits", errors_before, "levels 28'h7FFFFFF and minus the largest excess burst, rates 0, 1 and 65535, elapsed 2^28 + 1, 2^31 - 1 and 2^31");
+  endtask
+
 
   // run control
   initial begin
@@ -1798,6 +1972,7 @@ module ppe_tb;
       "malformed": test_malformed();
       "time": test_time();
       "ring": test_ring();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
