@@ -60,6 +60,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional mode holds scan_en and scan_mode low"
 
+# byte count without its top bit
+[[fault]]
+patch = "tests/faults/byte_count_39_bits.patch"
+fails = "bench"
+
+# hand-off views as committed against those just built by make views
+[[rebuilt]]
+committed = "views/redondo_ppe.lef"
+built = "build/redondo_ppe/views/redondo_ppe.lef"
+
+[[rebuilt]]
+committed = "views/redondo_ppe_*.lib"
+built = "build/redondo_ppe/views/redondo_ppe_*.lib"
+
+[[rebuilt]]
+committed = "views/redondo_ppe_*.sdc"
+built = "build/redondo_ppe/views/redondo_ppe_*.sdc"
+
+[[rebuilt]]
+committed = "views/redondo_ppe.pins"
+built = "build/redondo_ppe/views/redondo_ppe.pins"
+
 # Feed points lie on the M9 supply straps under the chip's bumps. Each rail's bumps stand on a 43.2 um grid in
 # staggered rows 43.2 um apart, and each 16 um pad feeds every strap of its net under it at five points along
 # its height. The lists below are written by scripts/bump_sources from the final DEF.
