@@ -7,16 +7,65 @@ stage across a channel on the east edge. The instances share the chip's time
 base, the register ring and its clock, and the scan controls. The port list
 and the behaviour at the ports are in the interface specification.
 
+The figures below come from the final layout of release 1.0. The run that
+made each is named with it, and the run table of the project's runs gives the
+commit.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout into
+``build/redondo_ppe/views/``. The timing models, parasitics and constraints
+are written one corner per session, so that no other corner's delays reach a
+view. The abstract, the timing models, the constraints and the pin order are
+also committed under ``views/``, and sign-off's ``rebuilt`` check compares
+them with the views just built. The layout, netlist and parasitics (130, 14
+and 87 MB) are built only.
+
+==============================  ========================================  ===============================
+File                            Content                                   Made by
+==============================  ========================================  ===============================
+``redondo_ppe.gds``             the final layout, register files as       ``flow/gds.py`` (copy)
+                                black boxes
+``redondo_ppe.lef``             abstract with pins, M9 supply straps      ``write_abstract_lef``
+                                and obstructions on M1 to M9
+``redondo_ppe.v``               the final netlist, scan included          ``flow/finish.tcl`` (copy)
+``redondo_ppe_CORNER.lib``      timing model of the ports in ``func``     ``write_timing_model``, one
+                                mode                                      session a corner
+``redondo_ppe_CORNER.spef``     parasitics of the final layout            ``extract_parasitics``
+``redondo_ppe_MODE_CORNER.sdc`` plain SDC of ``func`` or ``shift``, port  ``flow/views.tcl``, one session
+                                delays resolved at the corner             a mode and corner
+``redondo_ppe.pins``            edge, layer and position of each pin      ``scripts/pin_order``
+==============================  ========================================  ===============================
+
+CORNER is ``slow``, ``typical`` or ``fast``, the kit's SS, TT and FF
+libraries at the sign-off corners. The kit has one set of extraction rules,
+so the three SPEF files hold the same nominal parasitics (sign-off reads them
+so too). ``make check-views`` reads every view back in fresh sessions: the
+abstract and the three models under a small top, and each constraints view
+with the netlist, that corner's Liberty and that corner's parasitics in a
+session that sources nothing else. Any message of the SDC reader fails it, as
+does a line that is not a plain SDC command. ``make test-views-bad`` shows it
+failing on four edited views (a pin missing from the LEF, a net missing from
+the SPEF, a constraint on a port that does not exist, and a ``source`` line).
+
+Placement
+---------
+
+The block must be placed at multiples of 8.64 um in x and y, a common multiple
+of every routing pitch and of the 0.27 um row height, so that the top's router
+reaches its pins on track. The die is 254.88 x 127.44 um, which is 29.5 x 14.75
+grid steps, so the grid fixes the lower left corner only.
+
 Pin order
 ---------
 
-The hand-off carries a pin order file that lists each signal pin with its
-edge, layer and position, written from the placed pins of the final layout.
-The west and east edges hold the context buses, spread over the full edge on
-M4 and M6, with bit k of ``out_data`` at the same height as bit k of
-``in_data`` so that stages in a chain line up. The timestamp pins lie on the
-north edge at the west end. The clocks, resets, ring and scan pins lie on the
-south edge.
+The pin order file lists each signal pin with its edge, layer and position,
+written from the placed pins of the final layout. The west and east edges hold
+the context buses, spread over the full edge on M4 and M6, with bit k of
+``out_data`` at the same height as bit k of ``in_data`` so that stages in a
+chain line up. The timestamp pins lie on the north edge at the west end. The
+clocks, resets, ring and scan pins lie on the south edge.
 
 =========  =====  ===========================================================
 Edge       Pins   Ports
@@ -27,25 +76,30 @@ north      32     ``ts_value[31:0]``
 south      90     clocks, resets, ring ports, scan ports
 =========  =====  ===========================================================
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``core_clk`` (1.0625 GHz) enters at the middle of the south edge, and
 ``ring_clk`` (100 MHz) in the west half. The two are asynchronous, and no port
-is on a divided clock. The Liberty model gives the insertion delay from the
-``core_clk`` pin to the port registers, which the chip's tree must balance
-against the parser and the next stage.
+is on a divided clock. The chip's tree must balance the insertion delay below
+against the parser, the next stage and the other ring nodes. The table gives
+the insertion from the clock pin to the port registers, with a BUFx4 driving
+the pin, from ``make check-model`` on the final layout.
 
-``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted or
-released at any time, each without the other. The clock of a domain must run
-while its reset is held, because every register but the synchronizers is reset
-synchronously. After any scan use both resets must be applied before the block
-is used again.
+=================  =========  =========  =======================  =======================  =======================
+Port registers     Clock      Registers  SS (min / mean / max)    TT (min / mean / max)    FF (min / mean / max)
+=================  =========  =========  =======================  =======================  =======================
+context inputs     core_clk   258        302 / 348 / 392 ps       215 / 248 / 279 ps       165 / 191 / 215 ps
+context outputs    core_clk   258        325 / 363 / 409 ps       231 / 258 / 291 ps       179 / 200 / 225 ps
+timestamp          core_clk   32         327 / 357 / 386 ps       235 / 256 / 277 ps       183 / 199 / 214 ps
+ring inputs        ring_clk   150        118 / 130 / 143 ps       83 / 91 / 100 ps         63 / 70 / 77 ps
+ring outputs       ring_clk   33         118 / 131 / 143 ps       83 / 92 / 100 ps         64 / 70 / 77 ps
+=================  =========  =========  =======================  =======================  =======================
 
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the block's port registers.
+The budgets count from the clock arrival at the block's port registers.
 "Outside" is the part of the cycle left to the chip.
 
 =================  ===========  =================  =========  ============
@@ -57,21 +111,84 @@ Ports              Clock        Outside (max)      Driver     Load
 ``ring_*``         ring_clk     4 ns each way      BUFx4      10 fF
 =================  ===========  =================  =========  ============
 
+In the constraints views each budget is resolved against the arrival at the
+register nearest the mean, late for ``-max`` and early for ``-min`` as the
+sign-off timer reads it. An input delay is the budget plus that arrival, and
+an output delay the budget less it, so the views need no helper and name no
+register. The ``shift`` views give the scan ports the same delays as the
+other ports of their clock.
+
+=================  ==================  ==================  ==================
+Ports (func)       SS (max / min)      TT (max / min)      FF (max / min)
+=================  ==================  ==================  ==================
+``in_*``           792.2 / 310.9 ps    683.3 / 222.0 ps    622.8 / 171.0 ps
+``out_*``          102.8 / -310.9 ps   211.7 / -222.0 ps   272.2 / -171.0 ps
+``ts_value``       882.2 / 310.9 ps    773.3 / 222.0 ps    712.8 / 171.0 ps
+``ring_in_*``      4,140.7 / 119.6 ps  4,098.4 / 83.9 ps   4,075.2 / 64.5 ps
+``ring_out_*``     3,859.3 / -119.6    3,901.6 / -83.9     3,924.8 / -64.5
+=================  ==================  ==================  ==================
+
 Every context port is registered beside its pin. A ring hop from one
 instance's ``ring_out`` to the next instance's ``ring_in`` must be timed at the
 chip level with the blocks' Liberty models, because the two 4 ns budgets do
 not add up to a cycle on their own.
 
-Supply
+Timing model
+------------
+
+The Liberty models are written from the final layout with the ``func``
+constraints, ``scan_en`` and ``scan_mode`` at 0, and without the port drivers,
+because the model would otherwise count the clock pin's driver into every arc.
+Their setup and hold arcs carry the block's 5% derate, and their clock to
+output arcs carry none, so the chip must keep its own cell derates on the
+block instance. With them at 1.0 the context outputs read 24 to 30 ps
+optimistic.
+
+``make check-model`` compares each model with flat timing of the final layout
+at the same corner, both under that corner's ``func`` constraints view: the
+model in a small top, and the netlist with its parasitics. It compares setup
+and hold slack at all 1,228 checks of the context, timestamp and ring ports
+and fails on a difference over 5 ps. ``make test-model-bad`` shows it failing
+on a model whose ``in_valid`` hold arc was lowered by 15 ps.
+
+=======  ===================================  ======================================
+Corner   Largest difference (model - flat)    Largest optimistic difference
+=======  ===================================  ======================================
+SS       -3.6 ps (``out_data[171]`` setup)    +2.6 ps (context output hold)
+TT       -3.3 ps                              +2.3 ps (context input setup)
+FF       -3.2 ps                              +2.4 ps (context output hold)
+=======  ===================================  ======================================
+
+Most of the difference is the clock pin. The model gives it as one
+capacitance, where flat timing sees the resistance of the wire behind the pin.
+With an ideal edge at the pin every port agreed within 0.8 ps.
+
+The model leaves out what ``write_timing_model`` cannot carry:
+
+* ``core_rst_n`` and ``ring_rst_n`` are bounded by a ``set_max_delay
+  -ignore_clock_latency -from`` that the model turns into a setup arc with the
+  insertion folded in, so the model reads optimistic by that insertion (303 ps
+  at SS for ``core_rst_n``, 106 ps for ``ring_rst_n``). ``scan_in`` is alike.
+* ``scan_out`` is bounded with ``-to``, which the model drops, so its clock to
+  output arcs are pessimistic by the insertion (364 ps at SS).
+* No clock crossing reaches a port arc, because every port is registered in
+  its own domain.
+* ``shift`` mode has no model. Shift runs at 100 MHz, with 721 ps of setup
+  slack and 24 ps of hold slack at sign-off.
+
+Resets
 ------
 
-The supply pins are the M9 straps (``VDD`` and ``VSS``) over the whole block.
-The chip joins each strap from its bumps. Signals inside the block use M1 to
-M7, and the abstract obstructs M1 to M9 except at the pins. The static drop
-of 3% per rail is judged from assumed bump positions on the M9 straps: each
-rail's bumps on a 43.2 um grid in staggered rows 43.2 um apart, with 16 um
-pads. The chip must place its bumps on that map, or show by its own analysis
-that the drop inside the block stays within the limit with the bumps it has.
+``core_rst_n`` and ``ring_rst_n`` are active low, asynchronous at the pins and
+synchronized inside, each in its own domain. They may be asserted or released
+at any time, each without the other, and a low pulse of any length gives a
+full reset. The clock of a domain must run while its reset is held, because
+every register but the first two synchronizer stages is reset synchronously.
+The logic is in reset from the third rising edge after the pin falls, and runs
+again from the fifth rising edge at which the pin is high. After a core reset the tables are initialized for
+128 cycles, and contexts that arrive before then are passed with color 3 and
+zero counts. After any scan use both resets must be applied before the block
+is used again.
 
 Register ring
 -------------
@@ -84,42 +201,92 @@ map and must be recorded with the chip's pin and port assignment. The 3-bit hop
 field allows up to eight nodes. All nodes and the controller share ``ring_clk``
 and ``ring_rst_n``.
 
+The controller must keep these rules:
+
+* A frame is three words on consecutive cycles, and at least one idle cycle
+  must follow every frame. A node decodes frames sent back to back while it
+  stays out of reset, but when a ring reset is released inside such a run it
+  takes the first word after release as a header, and three words of two
+  frames can then execute as one command. The node does not guard against
+  this.
+* A ring reset cuts frames in passage. Cut frames execute nothing, and the
+  controller must discard frames shorter than three words.
+* A command that was in progress when a ring reset arrived may or may not
+  have taken effect, and it is not acknowledged. The controller must repeat
+  it, which is harmless because every command can be repeated.
+* A node refuses a command as busy while an earlier one has not finished,
+  also across a ring reset.
+* A counter read waits for a cycle without a first beat at the context input,
+  so it does not complete while a stream of malformed first beats lasts. The
+  controller's time-out must allow for this.
+
+Supply
+------
+
+The supply pins are the M9 straps (``VDD`` and ``VSS``, 1.7 um wide, every
+5.4 um) over the whole block. Signals inside the block use M1 to M7. The
+static drop is judged with the chip's bumps assumed on the M9 straps, and the
+chip must provide this map:
+
+=============================  ==================================================
+Item                           Requirement
+=============================  ==================================================
+bump pitch, each rail          43.2 um along a row
+rows                           three, at y = 21.6, 64.8 and 108.0 um from the
+                               block's lower edge, the middle row shifted by
+                               21.6 um
+the other rail                 shifted by 21.6 um along the row
+pad                            16 um, joined to every M9 strap of its net under
+                               it
+first ``VDD`` bump             x = 7.76 um in the lower and upper rows
+=============================  ==================================================
+
+With that map, sign-off read a static drop of 2.15% on ``VDD`` (15.0 mV) and
+1.75% on ``VSS`` (12.3 mV) at the workload's 203 mW, against a limit of 3%.
+The worst points lie at the delay line's register files on the east side. A
+chip with other bumps must show by its own analysis that the drop inside the
+block stays within the limit.
+
 Scan
 ----
 
 Each instance has nine chains, eight on ``core_clk`` and one on ``ring_clk``,
 with ``scan_in[8:0]`` and ``scan_out[8:0]`` on the south edge. Shift runs with
 ``scan_en`` and ``scan_mode`` high and both clocks at 100 MHz. The kit's scan
-flop has an inverting output, so the hand-off states each chain's length and
-polarity. Only the clearing flops of the two reset synchronizers are left off
-the chains, and no chain ends on the first stage of a synchronizer.
-``scan_out`` is driven low until the chains are stitched in the layout.
+flop has an inverting output, so each chain's length and polarity are stated
+below. Only the clearing flops of the two reset synchronizers are left off the
+chains, and no chain ends on the first stage of a synchronizer.
 
-Placement
+=====  ==========  =====  ==========================
+Chain  Clock       Flops  ``scan_out`` after a flush
+=====  ==========  =====  ==========================
+0      core_clk    1,708  ``scan_in``
+1      core_clk    1,709  ``scan_in`` inverted
+2      core_clk    1,708  ``scan_in``
+3      core_clk    1,709  ``scan_in`` inverted
+4      core_clk    1,709  ``scan_in`` inverted
+5      core_clk    1,708  ``scan_in``
+6      core_clk    1,709  ``scan_in`` inverted
+7      core_clk    1,709  ``scan_in`` inverted
+8      ring_clk    221    ``scan_in`` inverted
+=====  ==========  =====  ==========================
+
+Every scan flop drives the next from its inverting output, so a chain of odd
+length returns the complement of what was shifted in. ``make scan-flush``
+shifts a pattern through all nine chains of the final netlist and checks both.
+
+Estimates
 ---------
 
-The block must be placed at multiples of 8.64 um in x and y, a common multiple
-of every routing pitch and of the 0.27 um row height, so that the top's router
-reaches its pins on track.
+The register files have a typical-only timing view, no layout and an
+estimated power. These figures rest on them and are estimates:
 
-Hand-off views
---------------
+* slack on every path into or out of a register file, at every corner, which
+  sign-off derates by 10% in place of 5%
+* the block's power (203 mW at the workload, 186 mW of it the register files,
+  from the specification's 3 mW for each 128x64 and 1.5 mW for each 32x46 on
+  top of their Liberty power) and with it the static drop
+* DRC and LVS, which treat the register files as black boxes at their LEF pins
 
-The Makefile builds all views from a clean checkout.
-
-============  ================================================================
-View          Content
-============  ================================================================
-GDS           the final layout; the register files have no layout and stay
-              black boxes
-LEF           abstract with pins, M9 supply straps and obstructions
-Liberty       timing model of the ports, one file per corner
-netlist       the final netlist, scan included
-SPEF          parasitics of the final layout, one file per corner
-SDC           constraints of the ``func`` and ``shift`` modes
-pin order     edge, layer and position of each pin
-============  ================================================================
-
-The port arcs of the Liberty model start or end at registers and pass no
-macro. Timing inside the block through the macros rests on their typical-only
-view and is an estimate.
+The port arcs of the Liberty models start or end at registers and pass no
+register file, so they are not estimates.
