@@ -908,14 +908,30 @@ between the longest and the shortest over all runs.
        committed or excess burst of zero, the largest profile and frame
        length, 900 contexts on one to three flows at full rate with random
        profiles and time steps, and profile writes while their flow runs at
-       full rate. Every color must appear.
+       full rate. Every color must appear. The refill product is then probed
+       with 2,400 contexts on four unused flows at 48 random rates, written
+       eight at a time while the other eight profiles carry traffic, all with
+       a committed burst of 524,280 bytes and no excess burst. Each frame
+       comes at a random elapsed time (products up to 2^27) and is as long as
+       the available level allows, up to 65,535 bytes, so a refill that is a
+       byte short turns it red. After three or more such frames a one-byte
+       frame at the same timestamp must be red, which catches a refill a byte
+       or more too large. The bench works out every color and count itself,
+       and every engine must do at least 100 of the refills.
      - R11
    * - clear
      - 24 clears of flow X at full rate with X in every fourth context, each
        followed at once by a read of X, then a counter read, a clear, profile
        writes, a profile read and a status counter read in traffic. On a quiet
        port, flows 5 and 6 are counted and both are cleared. The next context
-       of flow 5 must then count 1, and flow 6 must read zero.
+       of flow 5 must then count 1, and flow 6 must read zero. Then, for each
+       of the ten engines in turn, traffic stops with that engine holding the
+       counter token and three random flows in the token's write entries.
+       The holder follows from the number of contexts since reset modulo ten,
+       and the bench checks its count against status counter 0. The three
+       flows are cleared one after another on the quiet port, each within the
+       completion time of the interface specification, and the next context
+       of each must count 1.
      - R1, R9, R18, R19, R21
    * - core_reset
      - Core reset asserted in twelve phases around an outgoing first beat in
@@ -1001,6 +1017,89 @@ is low. From the fifth edge after the first release of each reset on,
 cycle, and ``out_data`` and ``ring_out_data`` whenever their valid is high.
 ``RESULT`` is sent only after a read has completed, because the result register
 has no reset.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off draws 30 mutants over the RTL and 20 more in control logic, and
+``--seed`` draws others. The table gives every survivor of the three draws
+judged on the frozen RTL, the default draw and seeds 11 and 23, with the case
+that now catches it or the reason that no port can observe it. With the cases
+below, the draws of seeds 11 and 23 catch 30 of 30 mutants, and 17 and 18 of
+20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Draw
+     - Mutant
+     - Outcome
+   * - seed 11 1, seed 23 100
+     - Expiry of the token's clear entry never or wrongly taken (engines 4
+       and 8)
+     - Caught by the clear run. With the token held by each engine in turn on
+       a quiet port, a second and third clear are taken only by the expiry
+       path and never completed.
+   * - seed 11 23, seed 23 101
+     - Holder drops the counter token, or reads itself busy, while idle
+       (engines 9 and 5)
+     - Caught by the clear run, as above.
+   * - seed 11 14, seed 23 1
+     - A carry bit of the refill multiplier's carry-save tree stuck at 0
+       (engines 6 and 2)
+     - Caught by the policer run's refill probes, whose frames take the
+       whole refill, so that an error of a byte or more flips a color.
+   * - default 8
+     - Test enable of engine 0's policer token clock gate held high
+     - Not observable. The token registers then load in every cycle instead
+       of on arrival. The previous engine's token outputs do not change
+       between the token's arrival and its passing on, because that engine
+       takes no new context before the holder's context has updated, so
+       every load repeats the word taken on arrival.
+   * - default 15, seed 11 106
+     - Refill register loaded in every policed cycle, not only after the
+       product (engines 5 and 1)
+     - Not observable. The refill is read only in cycle 10, and the product
+       registers in front of it hold from their load in cycle 4 or 8 until the
+       engine's next context, so the refill in cycle 10 is the same.
+   * - default 27
+     - Bit 0 of the stored profile number inverted (engine 5)
+     - Not observable. The profile number stored in a policer entry is never
+       read, because the arriving context's profile supplies the update, and
+       no command reads a policer entry.
+   * - default 107
+     - Snapshot read ignores a write that lands during the read
+     - Not observable. The read then returns the word before a write of a
+       context in the command's window, which the ordering rules allow.
+   * - default 110
+     - An idle holder takes a waiting clear only after three idle cycles
+     - Not observable. The clear is taken up to three cycles later, inside
+       the command's window, where the order of clear and contexts is free.
+   * - seed 11 94
+     - Snapshot flight register never reset
+     - Not observable. A snapshot read cut by a core reset can raise its valid
+       during initialization, when the control is idle and ignores it, and the
+       result register is loaded again by every later read.
+   * - seed 11 102
+     - Bit 23 of the unmetered-context status counter stuck at 0
+     - Not reached. Setting the bit needs 2^23 unmetered contexts, which
+       arrive only during initialization, at most 64 for each core reset. No
+       run within the bench's time reaches it.
+   * - seed 23 99
+     - Clear write index loaded in every cycle but the take
+     - Not observable. The index comes from the command's fields, which hold
+       from before the take until the clear's write has landed.
+   * - seed 23 102
+     - Command fields loaded in every cycle but the start
+     - Not observable. The ring node changes the command fields only when it
+       takes a new frame, which it refuses while ``busy`` is high, so the
+       fields hold the started command's values for as long as it runs.
+
+The refill probes catch an error of a byte or more. An error in the
+product's low eight bits, under one byte, shows only when it carries into the
+whole bytes. A mutant that needs more contexts than the bench can run, as the
+status counter bit above, stays a survivor.
 
 Protocol models
 ---------------

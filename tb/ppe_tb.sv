@@ -10,6 +10,7 @@ module ppe_tb;
   localparam int RELEASE_CYCLES = 4;
   localparam int METERED_CYCLES = 131;
   localparam int DONE_CYCLES    = 10;
+  localparam int ENGINES        = 10;
 
   localparam int LATENCY_SLACK = 4;
   localparam int MOST_ERRORS   = 20;
@@ -907,6 +908,13 @@ module ppe_tb;
     queue_context(key, length, profile, 0);
   endfunction
 
+  // places a context at an exact timestamp with no idle cycle, so that stamped contexts can follow at full rate
+  function automatic void queue_context_stamped(logic [127:0] key, int length, int profile, logic [31:0] stamp);
+    queue_context(key, length, profile, 0);
+    beats[beats.size() - 2].set_time = 1;
+    beats[beats.size() - 2].time_value = stamp;
+  endfunction
+
   // policer colors, boundaries and profile changes
   task automatic test_policer();
     logic [127:0] flow_a;
@@ -998,6 +1006,119 @@ module ppe_tb;
 
     count_colors(counts);
     if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0 || counts[3] == 0) fail($sformatf("policer test missed a color: %s", color_text()));
+    refill_products();
+  endtask
+
+  // Each probe frame is as long as the level allows, up to 65,535 bytes, so a refill a byte short turns it
+  // red, and a one-byte check frame at the same timestamp turns green after a refill a byte or more too
+  // large. With no excess burst a frame is green or red. Elapsed times are cut so that the level stays
+  // below the committed burst of eight longest frames, where the clamp would hide an error.
+  task automatic refill_products();
+    localparam int FLOWS = 4;
+    localparam int PHASES = 6;
+    localparam int PHASE_CONTEXTS = 400;
+    localparam longint COMMITTED = 524280;
+    localparam longint BURST = COMMITTED * 256;
+    logic [9:0] indices [FLOWS];
+    logic [127:0] keys [FLOWS];
+    longint level [FLOWS];
+    logic [31:0] last_time [FLOWS];
+    int since_check [FLOWS];
+    int packets [FLOWS];
+    longint rates [16];
+    logic [1:0] colors [$];
+    int expected_packets [$];
+    int refills [ENGINES];
+    int errors_before;
+    int number;
+    int tight;
+    int checks;
+    int fewest;
+    errors_before = errors;
+    indices = '{10'h0f0, 10'h1e1, 10'h2d2, 10'h3c3};
+    foreach (keys[f]) begin
+      keys[f] = key_for(indices[f]);
+      level[f] = LEVEL_FULL;
+      last_time[f] = '0;
+      since_check[f] = 0;
+      packets[f] = 0;
+    end
+    foreach (refills[e]) refills[e] = 0;
+    tight = 0;
+    checks = 0;
+    for (int p = 0; p < 8; p++) begin
+      rates[p] = stimulus.between(1, 65535);
+      write_profile(p, profile_word(1, 16'(rates[p]), COMMITTED, 0));
+    end
+    drain();
+    outputs.delete();
+    number = accepted_number;
+
+    // one bank of eight profiles carries traffic while the other is written
+    for (int phase = 0; phase < PHASES; phase++) begin
+      fork
+        begin
+          if (phase + 1 < PHASES) begin
+            for (int p = 8 * ((phase + 1) % 2); p < 8 * ((phase + 1) % 2) + 8; p++) begin
+              rates[p] = stimulus.between(1, 65535);
+              write_profile(p, profile_word(1, 16'(rates[p]), COMMITTED, 0));
+            end
+          end
+        end
+        begin
+          for (int i = 0; i < PHASE_CONTEXTS; i++) begin
+            int flow;
+            int profile;
+            int length;
+            longint elapsed;
+            longint avail;
+            flow = stimulus.below(FLOWS);
+            profile = 8 * (phase % 2) + stimulus.below(8);
+            if (level[flow] < 256 && since_check[flow] >= 3) begin
+              elapsed = 0;
+              length = 1;
+              colors.push_back(RED);
+              since_check[flow] = 0;
+              checks++;
+            end else begin
+              elapsed = stimulus.below(1 << stimulus.between(12, 27)) / rates[profile];
+              if (level[flow] <= BURST && level[flow] + elapsed * rates[profile] > BURST - 512)
+                elapsed = (BURST - 512 - level[flow]) / rates[profile];
+              avail = level[flow] + elapsed * rates[profile];
+              if (avail > BURST) avail = BURST;
+              length = avail / 256 > 65535 ? 65535 : int'(avail / 256);
+              level[flow] = avail - 256 * longint'(length);
+              colors.push_back(GREEN);
+              since_check[flow]++;
+              if (length < 65535) tight++;
+              if (elapsed != 0) refills[number % ENGINES]++;
+            end
+            last_time[flow] += 32'(elapsed);
+            packets[flow]++;
+            expected_packets.push_back(packets[flow]);
+            queue_context_stamped(keys[flow], length, profile, last_time[flow]);
+            number++;
+            throttle();
+          end
+        end
+      join
+      drain();
+    end
+
+    if (outputs.size() != colors.size()) begin
+      fail($sformatf("refill products: %0d contexts left, expected %0d", outputs.size(), colors.size()));
+    end else begin
+      foreach (colors[i]) begin
+        if (outputs[i][COLOR_LSB +: 2] != colors[i] || outputs[i][PACKETS_LSB +: 24] != expected_packets[i])
+          fail($sformatf("refill products: context %0d gives %s, expected color %0d packets %0d", i, describe(outputs[i]), colors[i], expected_packets[i]));
+      end
+    end
+    fewest = refills[0];
+    foreach (refills[e]) if (refills[e] < fewest) fewest = refills[e];
+    if (fewest < 100) fail($sformatf("refill products: an engine did only %0d refills", fewest));
+    report_group("refill products", errors_before,
+                 $sformatf("%0d contexts on %0d flows at %0d rates, %0d frames that empty the bucket, %0d red checks, at least %0d refills in every engine",
+                           colors.size(), FLOWS, 8 * PHASES, tight, checks, fewest));
   endtask
 
   // counter reads, clears and profile writes in traffic
@@ -1072,6 +1193,39 @@ module ppe_tb;
     ring_read(OP_COUNTER_READ, 10'd6, "review2 case 1 read 6", value);
     if (value != 0) fail("review2 case 1: flow 6 not cleared");
     report_group("review2 case 1", errors_before, "flow 5 counts 1 after clear 5 and clear 6");
+
+    // three clears on a quiet port with each engine in turn holding the counter token
+    errors_before = errors;
+    ring_read(OP_STATS_READ, 10'd0, "accepted count before the quiet clears", value);
+    if (value != 64'(accepted_number)) fail($sformatf("accepted count %0d, the bench counted %0d", value, accepted_number));
+    for (int holder = 0; holder < ENGINES; holder++) begin
+      logic [9:0] cleared [3];
+      logic [127:0] keys [3];
+      logic [127:0] filler_key;
+      int fill;
+      cleared[0] = 10'(stimulus.below(1024));
+      cleared[1] = cleared[0] ^ 10'(stimulus.between(1, 1023));
+      cleared[2] = cleared[1] ^ 10'(stimulus.between(1, 1023));
+      while (cleared[2] == cleared[0]) cleared[2] = cleared[1] ^ 10'(stimulus.between(1, 1023));
+      foreach (keys[k]) keys[k] = key_for(cleared[k]);
+
+      // the last three contexts leave the cleared flows in the token's write entries, newest first
+      fill = ((holder - accepted_number - 3) % ENGINES + ENGINES) % ENGINES + ENGINES;
+      for (int i = 0; i < fill; i++) begin
+        filler_key = key_avoiding(cleared[0]);
+        while (flow_index(filler_key) == cleared[1] || flow_index(filler_key) == cleared[2]) filler_key = key_avoiding(cleared[0]);
+        queue_context(filler_key, random_length(), stimulus.below(4), stimulus.below(3));
+      end
+      for (int k = 2; k >= 0; k--) queue_context(keys[k], random_length(), stimulus.below(4), 0);
+      drain();
+      if (accepted_number % ENGINES != holder) fail($sformatf("quiet clears: %0d contexts leave the token away from engine %0d", accepted_number, holder));
+
+      foreach (cleared[k]) clear_counter(cleared[k], $sformatf("quiet clear %0d of flow %h, engine %0d holding", k, cleared[k], holder));
+      foreach (keys[k]) queue_context(keys[k], random_length(), 3, 1);
+      drain();
+      expect_tail($sformatf("quiet clears, engine %0d holding", holder), '{UNMETERED, UNMETERED, UNMETERED}, '{1, 1, 1});
+    end
+    report_group("quiet clears by every holder", errors_before, "three clears of flows in the token's write entries, each engine holding, then each flow counts 1");
   endtask
 
   // clears of a flow at a fixed spacing, swept over the stream phase
