@@ -5,6 +5,23 @@ The limits now hold the outline frozen with the RTL as a goal on ``die_area_um2`
 and the project's copy of the lock was brought up to date (``signoff lock``: LOCK PASS). The layout is
 unchanged, at 32,481.9 um2.
 
+One whole ``signoff run signoff/redondo_ppe.toml -j 8 --record`` on commit 20ea568 (run 7 of the run
+table, 27 minutes) ended in SIGNOFF PASS, and wrote the same 19 figures to ``signoff.csv`` as run 5:
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  gatesim      24 of 24 items passed, 1051 s
+   PASS  mutants      2 of 2 items passed, 1249 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 220 s
+   SIGNOFF PASS redondo_ppe: 30 passed; not applicable: frozen, antenna, levels, record
+
+The goals read ``die_area_um2/min 32482 (at least 32481)`` and ``die_area_um2/max 32482 (at most 32482)``.
+Beside the 28 checks of run 5, ``rebuilt`` now compares the committed views and ``faults`` plants the
+project's fault. ``verdict.txt`` and ``items.txt`` in ``signoff/`` are from this run. CI (``.ci/run`` on a
+clean clone of commit 2bbbfa1 with an empty HOME) passed 9 of 9 steps in 8.8 minutes.
+
 Fresh draws
 -----------
 

@@ -17,7 +17,10 @@ run    content                      stage       WNS       TNS   hold    overflow
 4      M7 straps, commit d129b23    sign-off    +31.0     0     +6.8    0         0      10,400   r04
 5      denser grid, commit 3e1fc74  sign-off    +40.3     0     +5.6    0         0      10,389   r05
 6      clean clone, commit affd451  sign-off    +40.3     0     +5.6    0         0      10,389   r05
+7      views, limits run, new       sign-off    +40.3     0     +5.6    0         0      10,389   r06, r07
+       cases, commit 20ea568
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
-Run 4 failed only the static drop (6.16%). Runs 5 and 6 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
-clean checkout.
+Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
+clean checkout. Run 7 judged the same layout as runs 5 and 6 with the frozen outline in the limits, the
+committed views and a fault of the project's own, and wrote the same figures to ``signoff.csv``.

@@ -14,29 +14,52 @@ table banks, engine ring, policer table banks, delay line and egress.
 
 ## Status
 
-The block is signed off: the whole `signoff run signoff/redondo_ppe.toml` on the layout of commit 3e1fc74
-ended in SIGNOFF PASS, with 28 checks passed and none pending (24 minutes at eight threads, figures in
-[runs/signoff.csv](runs/signoff.csv), excerpts in [runs/signoff/](runs/signoff/)). The register files have a
-typical-only timing view and no layout, so slack through them, power and static drop are estimates, and DRC
-and LVS treat them as black boxes. The RTL is frozen at commit b30ceeb: later RTL changes need a reason from
-a report, a review or a failing test. The project's own checks in the table passed on the same build, as did the four-state reset check, the scan chain flush through all nine chains of the final netlist and the read-back of the hand-off views. `make signoff` in a clean clone of commit affd451 rebuilt the same layout and passed all 11 of its steps, SIGNOFF PASS among them.
+Release 1.0. The block is signed off at its targets, and the hand-off views and the
+[integration notes](doc/integration.rst) are complete. The release commit and its runs are recorded in
+[runs/runs.rst](runs/runs.rst): `signoff run signoff/redondo_ppe.toml --release` and `make signoff` from a
+clean clone of the release commit, which rebuilds the same layout and passes all 12 of its steps. The
+figures below come from the whole sign-off run of commit 20ea568 (run 7 of the run table, figures in
+[runs/signoff.csv](runs/signoff.csv), excerpts in [runs/signoff/](runs/signoff/)), on a layout
+byte-identical to the one first signed off at commit 3e1fc74. The RTL is frozen at commit b30ceeb, and the
+outline at 254.88 x 127.44 um is held by a goal of the limits.
 
 The design has 50,560 logic cells (`ENGINES` = 10), 13,894 flops in nine scan chains and 22 macros, in a die
 of 254.88 x 127.44 um (32,482 um2). Utilization is 45.94% at the floorplan and 50.8% after routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, commit 3e1fc74 |
-| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, commit 3e1fc74 |
-| starting utilization | 46% | 45.94% | `scripts/check_utilization`, scan-swap DEF, same build |
-| SLVT share of cells | at most 35% | 8.3% synthesized, 5.4% final | `scripts/check_slvt`, same build |
-| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, commit 3e1fc74 |
-| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, same build |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, run 7 |
+| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, run 7 |
+| die area | 32,481 to 32,482 um2 | 32,481.9 um2 | sign-off `goals`, run 7 |
+| starting utilization | 46% | 45.94% | `scripts/check_utilization`, scan-swap DEF, `make signoff` |
+| SLVT share of cells | at most 35% | 8.3% synthesized, 5.4% final | `scripts/check_slvt`, `make signoff` |
+| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, run 7 |
+| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, `make signoff` |
 | first beat out after first beat in | at most 13 cycles, equal | 12 in every run, spread 0 | bench `latency_longest` and `latency_shortest`, sign-off `goals` |
 | throughput | one context per two cycles | 500 contexts per 1,000 cycles | bench `contexts_per_kcycle`, run `test=workload` |
-| bench on the final netlist | every run passes | 11 runs from four starts | sign-off `gatesim`, commit 3e1fc74 |
-| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants` |
+| bench on the final netlist | every run passes | 12 runs from four starts | sign-off `gatesim`, run 7 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 7 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 7 |
+| mutants, seeds 11 and 23 | the same | 30 of 30 each, 17 and 18 of 20 | `--only mutants --seed N`, [runs/r06_closure.rst](runs/r06_closure.rst) |
+| Liberty model against flat timing | within 5 ps | 3.6 ps at SS, 3.3 at TT, 3.2 at FF | `make check-model`, [runs/r07_views.rst](runs/r07_views.rst) |
+
+What stays open, each with its reason in the documents named:
+
+- Estimates. The register files have a typical-only timing view, no layout and an estimated power, so slack
+  through them, the power of 203 mW and the static drop are estimates, and DRC and LVS treat them as black
+  boxes. The static drop rests on an assumed bump map, which the chip must provide or replace by its own
+  analysis ([integration notes](doc/integration.rst), Supply). Current density is not judged, because the kit
+  states no limit.
+- Surviving mutants. Every survivor of the three draws either changes nothing a port can observe or, for bit
+  23 of a status counter, needs more contexts than any bench run (specification, Surviving mutants).
+- Documented limits of the design. Ring frames sent back to back across a ring-reset release can run three
+  words of two frames as one command, and a counter read has no time bound under a stream of malformed first
+  beats (design review R16 and R15, interface specification).
+- The timing models carry no exception with `-to` or `-through` and exist for `func` only, and the abstract
+  needs an 8.64 um placement grid (integration notes, Timing model and Placement).
+- The pipeline model leaves out core reset and initialization (specification, Protocol models).
+
+No row is pending in the sign-off lists.
 
 ## Documents
 
@@ -46,6 +69,7 @@ of 254.88 x 127.44 um (32,482 um2). Utilization is 45.94% at the floorplan and 5
 | [doc/interface.rst](doc/interface.rst) | ports, context format, register ring, commands, resets and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
+| [views/](views/) | hand-off views of the final layout: abstract, timing models, constraints by mode and corner, pin order |
 | [model/README.rst](model/README.rst) | protocol models |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 | [runs/](runs/) | run table, run records and sign-off report excerpts |
@@ -75,7 +99,9 @@ Other targets:
 | `make place` | synthesis to detailed placement, one checkpoint per stage under `build/redondo_ppe/` |
 | `make gds` | scan stitching, clock trees, routing, routed ECO, fill, final netlist, DEF and GDS |
 | `make signoff` | the whole flow from a clean checkout and a whole `signoff run`, with the project's own checks |
-| `make views` | hand-off views under `build/redondo_ppe/views/` |
+| `make views` | hand-off views under `build/redondo_ppe/views/`: GDS, LEF, netlist, pin order, and Liberty, SPEF and plain SDC at SS, TT and FF |
+| `make check-views` | read every view back in a fresh session, each SDC view alone with the netlist, Liberty and SPEF of its corner |
+| `make check-model` | each corner's Liberty model against flat timing of the final layout, within 5 ps |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make check-xprop` | four-state simulation: no control output unknown after either reset |
 | `make scan-flush` | shift a pattern through all nine chains of the final netlist |
