@@ -111,8 +111,10 @@ if {$part eq "abstract"} {
   }
   set order {}
   set table [open $views/$design.pins]
-  gets $table
   while {[gets $table line] >= 0} {
+    if {[string index $line 0] eq "#" || [lindex $line 0] eq "pin"} {
+      continue
+    }
     lassign $line name direction edge layer x y
     lappend order [format "%s %s %.3f %.3f" $name $layer $x $y]
   }

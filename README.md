@@ -77,7 +77,7 @@ No row is pending in the sign-off lists.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis, layout, simulation and equivalence tools named in
+OpenROAD-flow-scripts in `$FLOW_HOME`, a Python with the KLayout module in `$PYTHON_EXE` for the GDS merge, and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst). `make model` also needs Debian's `rumur` package, which it installs when
 missing.
 
