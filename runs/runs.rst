@@ -19,8 +19,17 @@ run    content                      stage       WNS       TNS   hold    overflow
 6      clean clone, commit affd451  sign-off    +40.3     0     +5.6    0         0      10,389   r05
 7      views, limits run, new       sign-off    +40.3     0     +5.6    0         0      10,389   r06, r07
        cases, commit 20ea568
+8      release candidate, commit    sign-off    +40.3     0     +5.6    0         0      10,389   r08
+       1d78c06, ``--release``
+9      clean clone, commit 1d78c06  sign-off    +40.3     0     +5.6    0         0      10,389   r08
+10     release 1.0, commit          sign-off    +40.3     0     +5.6    0         0      10,389   r08
+       6aff44e, ``--release``
+11     clean clone, commit 6aff44e  sign-off    +40.3     0     +5.6    0         0      10,389   r08
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
 clean checkout. Run 7 judged the same layout as runs 5 and 6 with the frozen outline in the limits, the
-committed views and a fault of the project's own, and wrote the same figures to ``signoff.csv``.
+committed views and a fault of the project's own, and wrote the same figures to ``signoff.csv``. Runs 8 and
+10 were release runs, with nothing open. Run 9, ``make signoff`` from a clean clone of the first release
+candidate, passed sign-off but failed the project's view read-back on the pin order's new header line,
+which commit 6aff44e fixed. Run 11 passed all 12 steps on the release commit.

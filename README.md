@@ -14,11 +14,11 @@ table banks, engine ring, policer table banks, delay line and egress.
 
 ## Status
 
-Release 1.0. The block is signed off at its targets, and the hand-off views and the
-[integration notes](doc/integration.rst) are complete. The release commit and its runs are recorded in
-[runs/runs.rst](runs/runs.rst): `signoff run signoff/redondo_ppe.toml --release` and `make signoff` from a
-clean clone of the release commit, which rebuilds the same layout and passes all 12 of its steps. The
-figures below come from the whole sign-off run of commit 20ea568 (run 7 of the run table, figures in
+Release 1.0 is commit 6aff44e. The block is signed off at its targets, and the hand-off views and the
+[integration notes](doc/integration.rst) are complete. `signoff run signoff/redondo_ppe.toml --release` on
+the release commit ended in SIGNOFF PASS with nothing open (run 10), and `make signoff` from a clean clone of
+it rebuilt the same layout and passed all 12 of its steps (run 11). CI passed on it as well.
+[runs/r08_release.rst](runs/r08_release.rst) records the release. The figures below come from the whole sign-off run of commit 20ea568 (run 7 of the run table, figures in
 [runs/signoff.csv](runs/signoff.csv), excerpts in [runs/signoff/](runs/signoff/)), on a layout
 byte-identical to the one first signed off at commit 3e1fc74. The RTL is frozen at commit b30ceeb, and the
 outline at 254.88 x 127.44 um is held by a goal of the limits.
