@@ -6,6 +6,11 @@ reviewers who had no part in it and who worked concrete cases through it.
 Rows R1 to R8 come from the review of the first plan and rows R9 to R12 from
 the review of the corrected plan. Rows R13 to R17 were found while the
 specification was derived, and rows R18 to R21 come from the protocol models.
+Rows R22 to R26 come from a review of the fix of R16 against the interface
+specification before the RTL was changed, which drove ring resets released at
+every word position of frames with and without idle cycles, long runs of
+frames, commands taken just before the reset and releases while the core's
+acknowledge was high, through a chain of three nodes.
 The bench runs named in the last column are those of the specification,
 section Verification. A model run is named as ``make model`` runs it, and a
 negative run is one that must fail on its named property.
@@ -187,21 +192,24 @@ negative run is one that must fail on its named property.
      - bench run malformed (consecutive first beats with a counter read
        pending)
    * - R16
-     - low
+     - medium
      - Two frames sent without the idle cycle between them had no defined
        outcome at a node. The ring model then showed that when a ring reset
        is released inside such a run, the node takes a data word as a header,
-       and three words of two frames are executed as one command.
-     - Words are counted within each run of valid words, and every third word
-       starts a new header, so frames back to back are decoded as sent while
-       the node is out of reset. The node does not guard against a release
-       inside a run. The interface specification requires an idle cycle
-       between frames from every controller and states that a controller
-       that sends frames back to back across a ring reset release can have
-       three words of two frames executed as one command. This is a known
-       limit, and the design is not changed for it.
-     - bench run ring (runs of more than three words), make model, negative
-       run ring_back_to_back
+       and three words of two frames are executed as one command, for example
+       a ``COUNTER_CLEAR`` at an index that nobody sent. The chip cannot
+       promise an idle cycle across every release, because the controller and
+       each block's ``ring_rst_n`` can come from different resets.
+     - Release 1.1: after a ring reset the node decodes and forwards no word
+       until it has sampled ``ring_in_valid`` low. The spare value 3 of the
+       2-bit word position is the waiting state, which reset loads, so no
+       register is added. Frames in passage are cut or dropped whole, and cut
+       frames execute nothing. Frames back to back are still decoded as sent
+       while the node stays out of reset.
+     - bench run ring_release (release at every word position of frames back
+       to back, data words that would decode as commands, counter and profile
+       reads), also in gatesim on the final netlist; make model, run
+       ring_back_to_back and negative run ring_back_to_back_1_0
    * - R17
      - low
      - The ring ports leave 4 ns outside the block at each end, so each block
@@ -272,3 +280,60 @@ negative run is one that must fail on its named property.
      - make model, runs pipeline_traffic, pipeline_commands and
        pipeline_latency_13, bench runs clear (clears among policed contexts)
        and core reset
+   * - R22
+     - medium
+     - With the fix of R16 the first header after a release can be sampled at
+       R6 at the earliest, and a valid word at R5 is dropped. The Resets
+       section still said that a transfer sampled at R5 is the first one
+       taken, and Ring reset alone that the word sampled at R5 is forwarded
+       and taken as a header.
+     - The interface specification gives the ring as the exception in
+       Resets, and Ring reset alone states by edges which words are decoded,
+       dropped or cut, the earliest header at R6, and the header of a frame
+       sent at R5+4 or later taken when frames keep the idle cycle.
+     - bench run ring_release (an idle cycle at R5 and a header at R6, and a
+       release on each word of a frame)
+   * - R23
+     - medium
+     - A reply that reaches a node in reset or waiting for its first idle
+       cycle is dropped whole. The specification said that a reply always
+       reaches the controller, which held neither before the fix (from A3 to
+       R4) nor after it.
+     - The interface specification states that requests and replies can be
+       lost whole or cut at such a node, and that the controller must bound
+       its wait for each reply and repeat a request whose reply is missing or
+       cut. The integration notes repeat the rule.
+     - bench run ring_release (ring output low while the node waits, the
+       next frame after the idle cycle answered)
+   * - R24
+     - low
+     - A command whose last word is taken one edge before the reset takes
+       effect is answered with a whole reply and status 0, yet its request is
+       never raised and the core never executes it. Release 1.0 behaves the
+       same.
+     - The interface specification and the integration notes state that
+       status 0 shows only that the node took the command, and that only
+       ``done`` set with ``last_op`` equal to the command's op shows that it
+       was executed.
+     - bench run ring_reset (a clear cut by a ring reset in each of 11
+       phases, with the status read after release)
+   * - R25
+     - low
+     - The integration notes said that all nodes and the controller share
+       ``ring_rst_n``, while the fix of R16 rests on their resets being
+       separate, and the rule on the idle cycle between frames did not say
+       that the idle cycle is what ends a node's wait after a release.
+     - The integration notes allow a separate reset for each instance and
+       give the idle cycle as what lets a released node take the next frame.
+     - bench run ring_release (the node's ring reset released alone while the
+       controller keeps sending)
+   * - R26
+     - low
+     - While the node waits, ``ring_out_data`` carries the incoming words
+       with ``ring_out_valid`` low, so the node's comment that idle words go
+       out as zero no longer held for them.
+     - The interface specification leaves ``ring_out_data`` unspecified while
+       ``ring_out_valid`` is low, and the comment now names the dropped words.
+       Zeroing them would add 32 endpoints to the ECO for no function.
+     - bench ring output check (data compared only with ``ring_out_valid``
+       high)

@@ -198,19 +198,27 @@ The ring controller's output feeds ``ring_in`` of the first instance, each
 to the controller. An instance is addressed by its position. The first answers
 hop 0, the second hop 1, and so on. The order of the chain is thus the address
 map and must be recorded with the chip's pin and port assignment. The 3-bit hop
-field allows up to eight nodes. All nodes and the controller share ``ring_clk``
-and ``ring_rst_n``.
+field allows up to eight nodes. All nodes and the controller share ``ring_clk``.
+Each instance's ``ring_rst_n`` may come from a reset other than the
+controller's, and a node released while frames pass waits for an idle cycle
+before it decodes or forwards any word (interface specification, Ring reset
+alone). Since release 1.1 no release can make a node execute a command that
+was not sent.
 
 The controller must keep these rules:
 
 * A frame is three words on consecutive cycles, and at least one idle cycle
-  must follow every frame. A node decodes frames sent back to back while it
-  stays out of reset, but when a ring reset is released inside such a run it
-  takes the first word after release as a header, and three words of two
-  frames can then execute as one command. The node does not guard against
-  this.
-* A ring reset cuts frames in passage. Cut frames execute nothing, and the
-  controller must discard frames shorter than three words.
+  must follow every frame. The idle cycle is also what lets a node that has
+  just left a ring reset take the next frame. A node released inside a run of
+  frames sent back to back drops the whole run.
+* A ring reset cuts or drops frames in passage at the node in reset and at a
+  node waiting for its first idle cycle, replies as well as requests. Cut
+  frames execute nothing. The controller must discard frames shorter than
+  three words, bound its wait for every reply, and repeat a request whose
+  reply is missing or cut.
+* A reply with status 0 shows that the node took the command. Only ``done``
+  set with ``last_op`` equal to the command's op shows that the core has
+  executed it.
 * A command that was in progress when a ring reset arrived may or may not
   have taken effect, and it is not acknowledged. The controller must repeat
   it, which is harmless because every command can be repeated.

@@ -322,13 +322,12 @@ before a frame's third word leaves a cut frame, which is forwarded as far as it
 came and executes nothing. The controller discards frames shorter than three
 words.
 
-A controller that sends frames back to back breaks the idle-cycle rule. While
-the node stays out of reset it still decodes such a run as sent. When a ring
-reset is released inside the run, however, the node takes the first word after
-the release as a header even if it is a data word, and three words of two
-frames can then be executed as one command. The node does not guard against
-this. It is a known limit of the design, and every controller must leave the
-idle cycle between frames.
+After a ring reset a node counts no run until it has sampled
+``ring_in_valid`` low, because a run that is already passing can be at any
+word of a frame (see `Ring reset alone`_). The idle cycle between frames ends
+that wait. Frames sent back to back are still decoded as sent by a node that
+stays out of reset, but a node released inside such a run forwards and
+executes none of it.
 
 =======  =======  =====================================================
 Bits     Field    Meaning
@@ -356,8 +355,11 @@ reply 0, hop 0                 answered: reply 1, status set, data echoed,
 The instance that receives the controller's words first answers hop 0, the next
 hop 1, and so on. The instances therefore need no address straps. A request
 whose hop exceeds the number of nodes comes back to the controller with its
-reply bit still clear. No node takes a reply, and a reply therefore always
-reaches the controller.
+reply bit still clear. No node takes a reply, so a reply passes every node
+that is running. A node in reset, or one waiting for its first idle cycle
+after a ring reset, drops or cuts the frames in passage, requests and replies
+alike. The controller must therefore bound its wait for each reply, and repeat
+a request whose reply is missing or cut.
 
 Operations
 ~~~~~~~~~~
@@ -474,8 +476,10 @@ the first read is undefined.
 Command completion
 ~~~~~~~~~~~~~~~~~~
 
-A taken command is carried to the core by a four-phase request and acknowledge
-handshake. The node holds the command stable while its request is high. The
+A reply with status 0 shows that the node took the command, not that the core
+executed it. Only ``done`` set with ``last_op`` equal to the command's op shows
+that. A taken command is carried to the core by a four-phase request and
+acknowledge handshake. The node holds the command stable while its request is high. The
 core executes the command, raises its acknowledge, and the node then copies the
 result, sets ``done`` and drops its request. ``busy`` falls once the node has
 seen the acknowledge fall. A controller polls ``STATUS`` until ``busy`` is low
@@ -507,7 +511,9 @@ the counts below hold for a port that changes away from a clock edge.
   any length gives a full reset.
 * Release. Let R1 be the first rising edge at which the port is high. The logic
   is still in reset at R4 and runs from R5. A transfer sampled at R5 is the
-  first one taken. In silicon the first synchronizer stage can add one edge.
+  first one taken, except on the ring, where the first header can be taken at
+  R6 (see `Ring reset alone`_). In silicon the first synchronizer stage can add
+  one edge.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -536,10 +542,22 @@ Core reset alone
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-* ``ring_out_valid`` is low from A3, and the word sampled at R5 is the first
-  forwarded. Frames in passage are cut, and the next node and the controller
-  see cut frames, which execute nothing.
-* The word sampled at R5, if valid, starts a new run and is taken as a header.
+* Words sampled at A1 and A2 are decoded and forwarded as before the reset.
+  ``ring_out_valid`` is low from A3.
+* After release the node waits. It decodes and forwards no word until it
+  samples ``ring_in_valid`` low at an edge at or after R5. Every word sampled
+  from A3 until that edge is dropped, with ``ring_out_valid`` low and
+  ``ring_out_data`` unspecified. The first valid word sampled after that edge
+  starts a run and is taken as a header, so the earliest header taken is the
+  one sampled at R6.
+* A frame whose header was sampled at A2 or A1 therefore leaves cut after one
+  or two words, and frames that arrive from A3 until the idle cycle are
+  dropped whole. The next node and the controller see only whole frames and
+  cut frames, and cut frames execute nothing.
+* With the idle cycle between frames the node drops at most the frame in
+  passage at R5, and a header sent at R5+4 or later is taken. A controller
+  that keeps ``ring_in_valid`` high holds the node waiting until it leaves a
+  cycle idle.
 * ``busy``, ``done`` and ``last_op`` return to zero, except that ``busy`` stays
   high until the core's acknowledge of an earlier command has fallen. No new
   request is raised before then.
@@ -612,8 +630,9 @@ and before ``done`` is seen set. Outside the window the outcome is fixed.
      - A counter read waits for a cycle without a first beat at the input
        register, and completes once the stream of first beats breaks.
    * - Ring frames and a ring reset
-     - See `Ring reset alone`_. Cut frames execute nothing, and the controller
-       discards them.
+     - See `Ring reset alone`_. A node in reset or waiting for its first idle
+       cycle drops frames whole or cuts them. Cut frames execute nothing, and
+       the controller discards them and repeats the request.
    * - Ring frames and a core reset
      - Frames pass unchanged. A pending command waits for initialization.
 
