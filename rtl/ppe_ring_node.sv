@@ -80,23 +80,26 @@ module ppe_ring_node (
     end
   end
 
-  // word position in the frame
+  // word position in the frame, 3 while waiting for the first idle cycle after reset
   logic [1:0] word_position;
+  logic       word_waiting;
   logic       word_header;
   logic       word_upper;
   logic       word_lower;
 
-  assign word_header = ring_in_valid & (word_position == 2'd0);
-  assign word_upper  = ring_in_valid & (word_position == 2'd1);
-  assign word_lower  = ring_in_valid & (word_position == 2'd2);
+  assign word_waiting = (word_position == 2'd3);
+  assign word_header  = ring_in_valid & (word_position == 2'd0);
+  assign word_upper   = ring_in_valid & (word_position == 2'd1);
+  assign word_lower   = ring_in_valid & (word_position == 2'd2);
 
-  // a short frame falls back to the header position and executes nothing
+  // A valid word sampled before the first idle cycle after reset can be any word of a frame, so the node
+  // decodes none and forwards none until then. A short frame falls back to the header position.
   always_ff @(posedge clk) begin
     if (reset) begin
-      word_position <= 2'd0;
+      word_position <= 2'd3;
     end else if (!ring_in_valid || word_lower) begin
       word_position <= 2'd0;
-    end else begin
+    end else if (!word_waiting) begin
       word_position <= word_position + 2'd1;
     end
   end
@@ -166,11 +169,11 @@ module ppe_ring_node (
     if (reset) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid & ~word_waiting;
     end
   end
 
-  // idle words go out as zero
+  // idle words go out as zero, and words dropped after a reset as they came
   always_ff @(posedge clk) begin
     if (ring_in_valid) begin
       ring_out_data <= outgoing;
