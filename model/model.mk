@@ -20,7 +20,7 @@ MODEL_RUNS = pipeline_traffic pipeline_commands pipeline_no_invalidation pipelin
   pipeline_three_engines pipeline_latency_13 pipeline_latency_13_four_entries ring \
   ring_slow_acknowledge ring_acknowledge_limit ring_no_acknowledge_wait ring_no_reply_bit \
   ring_fields_reset ring_no_drop ring_fields_read_late ring_slow_request ring_no_rerun \
-  ring_back_to_back
+  ring_back_to_back ring_1_0 ring_back_to_back_1_0
 
 model_source_pipeline_traffic = ppe_pipeline
 model_set_pipeline_traffic = $(PIPELINE_TRAFFIC)
@@ -78,11 +78,11 @@ model_source_ring = ppe_ring
 model_expect_ring = pass
 
 model_source_ring_slow_acknowledge = ppe_ring
-model_set_ring_slow_acknowledge = ACKNOWLEDGE_STAGES=5
+model_set_ring_slow_acknowledge = ACKNOWLEDGE_STAGES=6
 model_expect_ring_slow_acknowledge = pass
 
 model_source_ring_acknowledge_limit = ppe_ring
-model_set_ring_acknowledge_limit = ACKNOWLEDGE_STAGES=6
+model_set_ring_acknowledge_limit = ACKNOWLEDGE_STAGES=7
 model_expect_ring_acknowledge_limit = no stale acknowledge completes a command
 
 model_source_ring_no_acknowledge_wait = ppe_ring
@@ -115,7 +115,17 @@ model_expect_ring_no_rerun = handshake returns to idle without a reset
 
 model_source_ring_back_to_back = ppe_ring
 model_set_ring_back_to_back = BACK_TO_BACK=true
-model_expect_ring_back_to_back = only a whole frame executes
+model_expect_ring_back_to_back = pass
+
+# The release 1.0 node takes the first valid word after its reset as a header. It must pass with the
+# idle word between frames and fail when frames come back to back.
+model_source_ring_1_0 = ppe_ring
+model_set_ring_1_0 = NODE_WAITS_FOR_IDLE=false
+model_expect_ring_1_0 = pass
+
+model_source_ring_back_to_back_1_0 = ppe_ring
+model_set_ring_back_to_back_1_0 = BACK_TO_BACK=true NODE_WAITS_FOR_IDLE=false
+model_expect_ring_back_to_back_1_0 = only a whole frame executes
 
 .PHONY: model model-tools
 .NOTPARALLEL: model

@@ -1,5 +1,6 @@
 const
   REPLY_CHECKED: true;
+  NODE_WAITS_FOR_IDLE: true;
   BACK_TO_BACK: false;
   ACKNOWLEDGE_BLOCKS: true;
   FIELDS_RESET: false;
@@ -10,6 +11,7 @@ const
   ACKNOWLEDGE_STAGES: 2;
   RESET_CYCLES: 2;
   INITIALIZATION_CYCLES: 12;
+  WAITING: 3;
 
 type
   Position: 1..3;
@@ -30,7 +32,7 @@ type
   end;
 
   Parser: record
-    expect: 0..2;
+    expect: 0..WAITING;
     take: boolean;
     operation: Operation;
     index: Index;
@@ -52,6 +54,7 @@ var
   parser_b: Parser;
   received: 0..3;
   received_reply: boolean;
+  received_whole: boolean;
 
   -- node a
   in_reset: boolean;
@@ -76,6 +79,9 @@ var
   executing_current: boolean;
   result_current: boolean;
   resets_over: boolean;
+  release_word: Position;
+  -- saturates at seven, which spans at least three frames sent back to back
+  skipped_words: 0..7;
 
 procedure idle_word(var word: Word);
 begin
@@ -108,8 +114,14 @@ begin
     return output;
   end;
 
+  -- a valid word before the first idle sample after reset can be any word of a frame
+  if parser.expect = WAITING then
+    return output;
+  end;
+
   output := input;
   if parser.expect = 0 then
+    assert "a word taken as a header is a header" !NODE_WAITS_FOR_IDLE | input.position = 1;
     parser.take := false;
     if input.reply & REPLY_CHECKED then
       -- replies pass unchanged
@@ -160,6 +172,7 @@ begin
   reset_parser(parser_b);
   received := 0;
   undefine received_reply;
+  undefine received_whole;
   in_reset := false;
   undefine reset_length;
   pending := false;
@@ -180,6 +193,8 @@ begin
   executing_current := false;
   result_current := false;
   resets_over := false;
+  undefine release_word;
+  undefine skipped_words;
 end;
 
 -- every node sees a ring cycle at once. A request change reaches the core, and the core drops its
@@ -217,6 +232,22 @@ ruleset choice: 0..5; resolve: boolean do
     if in_reset then
       idle_word(next_a);
     else
+      -- words dropped while waiting, kept until the first header after the wait has passed
+      if parser_a.expect = WAITING then
+        if !controller_out.valid then
+          undefine release_word;
+        else
+          if skipped_words = 0 then
+            release_word := controller_out.position;
+          end;
+          if skipped_words < 7 then
+            skipped_words := skipped_words + 1;
+          end;
+        end;
+      elsif parser_a.expect = 1 then
+        undefine skipped_words;
+      end;
+
       next_a := node(controller_out, parser_a, busy, true);
     end;
 
@@ -224,16 +255,21 @@ ruleset choice: 0..5; resolve: boolean do
     if node_b_out.valid then
       if received = 0 then
         received_reply := node_b_out.reply;
+        received_whole := true;
       end;
+      received_whole := received_whole & node_b_out.position = received + 1;
       received := received + 1;
       if received = 3 then
+        assert "frames reach the controller whole or cut" received_whole;
         assert "every whole frame returns answered" received_reply;
         received := 0;
         undefine received_reply;
+        undefine received_whole;
       end;
     else
       received := 0;
       undefine received_reply;
+      undefine received_whole;
     end;
 
     -- controller sends nothing (0), a frame to node a (1 to 4) or a frame to node b (5)
@@ -377,6 +413,11 @@ begin
   request := false;
   pending := false;
   reset_parser(parser_a);
+  if NODE_WAITS_FOR_IDLE then
+    parser_a.expect := WAITING;
+    undefine release_word;
+    skipped_words := 0;
+  end;
   idle_word(node_a_out);
   if FIELDS_RESET then
     load_fields(COUNTER_CLEAR, 0);
@@ -431,4 +472,44 @@ cover "command dropped by the core"
   !CORE_DROPS | (core = EXECUTING & dropped);
 
 cover "data word taken as a header after release"
-  parser_a.expect != 0 & parser_a.take & parser_a.start != 1;
+  NODE_WAITS_FOR_IDLE | (parser_a.expect != 0 & parser_a.take & parser_a.start != 1);
+
+-- the state between a release and the first sample
+cover "release before an idle word"
+  !NODE_WAITS_FOR_IDLE
+  | (!in_reset & parser_a.expect = WAITING & skipped_words = 0 & !controller_out.valid);
+
+cover "release before a header"
+  !NODE_WAITS_FOR_IDLE
+  | (!in_reset & parser_a.expect = WAITING & skipped_words = 0 & controller_out.valid
+     & controller_out.position = 1);
+
+cover "release before the upper data word"
+  !NODE_WAITS_FOR_IDLE
+  | (!in_reset & parser_a.expect = WAITING & skipped_words = 0 & controller_out.valid
+     & controller_out.position = 2);
+
+cover "release before the lower data word"
+  !NODE_WAITS_FOR_IDLE
+  | (!in_reset & parser_a.expect = WAITING & skipped_words = 0 & controller_out.valid
+     & controller_out.position = 3);
+
+-- waits that run into the header of the next frame, sent back to back
+cover "wait from a header drops the next header"
+  !NODE_WAITS_FOR_IDLE | !BACK_TO_BACK
+  | (parser_a.expect = WAITING & skipped_words >= 4 & release_word = 1);
+
+cover "wait from the upper data word drops the next header"
+  !NODE_WAITS_FOR_IDLE | !BACK_TO_BACK
+  | (parser_a.expect = WAITING & skipped_words >= 3 & release_word = 2);
+
+cover "wait from the lower data word drops the next header"
+  !NODE_WAITS_FOR_IDLE | !BACK_TO_BACK
+  | (parser_a.expect = WAITING & skipped_words >= 2 & release_word = 3);
+
+cover "wait through three frames sent back to back"
+  !NODE_WAITS_FOR_IDLE | !BACK_TO_BACK | (parser_a.expect = WAITING & skipped_words = 7);
+
+cover "command taken from the first header after a wait"
+  !NODE_WAITS_FOR_IDLE
+  | (parser_a.expect = 1 & parser_a.take & !isundefined(skipped_words) & skipped_words > 0);
