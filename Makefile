@@ -14,6 +14,10 @@ BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
 
+# Release 1.0 is laid out from its own RTL, which differs from the current RTL in the ring node alone.
+# Release 1.1 is that layout with the functional ECO of the current RTL (mk/eco.mk).
+BASE_RTL_FILES := $(patsubst rtl/ppe_ring_node.sv,release/1.0/ppe_ring_node.sv,$(RTL_FILES))
+
 .PHONY: all synth floorplan scan global place report picture picture-final ci-flow clean-flow FORCE
 
 all: place report picture
@@ -38,7 +42,8 @@ endef
 LIBRARY_SETTINGS = DESIGN LIB_FILES LEF_FILES THRESHOLDS
 
 # synthesis
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(LIBRARY_SETTINGS) SYNTH_DONT_USE RTL_FILES SYNTH_VERSION))
+$(eval $(call stamp,synth,$(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(LIBRARY_SETTINGS) SYNTH_DONT_USE BASE_RTL_FILES SYNTH_VERSION))
+$(BUILD)/synth/$(DESIGN).v: export RTL_FILES = $(BASE_RTL_FILES)
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	@rm -rf $(@D)/stages; echo "synth: running"
 	@SYNTH_DIR=$(@D) $(call measure,$(@D)) $(call synth_run,$(@D)) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
@@ -92,10 +97,10 @@ $(BUILD)/picture/layout.png: $(BUILD)/picture/inputs.sha256
 	@for image in layout grid density congestion; do test -s $(@D)/$$image.png || { echo "picture: $$image.png not written"; exit 1; }; done
 
 # pictures of the routed layout, and the small one that the README shows
-$(eval $(call stamp,picture_final,flow/picture.tcl $(BUILD)/final/final.odb,LEF_FILES VIEW_VERSION))
+$(eval $(call stamp,picture_final,flow/picture.tcl $(BUILD)/eco_final/eco_final.odb,LEF_FILES VIEW_VERSION))
 $(BUILD)/picture_final/layout.png: $(BUILD)/picture_final/inputs.sha256
 	@echo "picture_final: drawing"; rm -f $(@D)/*.png
-	@STAGE_IN=$(BUILD)/final/final.def REPORTS=$(@D) $(call view_run,flow/picture.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@STAGE_IN=$(BUILD)/eco_final/eco_final.def REPORTS=$(@D) $(call view_run,flow/picture.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@for image in layout grid density congestion; do test -s $(@D)/$$image.png || { echo "picture_final: $$image.png not written"; exit 1; }; done
 
 runs/layout.png: $(BUILD)/picture_final/layout.png
@@ -126,4 +131,5 @@ clean-flow:
 
 # later stages, which build on the stage rules above
 -include mk/backend.mk
+-include mk/eco.mk
 -include mk/views.mk

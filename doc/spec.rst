@@ -504,7 +504,7 @@ a ring reset lasts at least two             ``ppe_reset_sync`` keeps the node
 core initialization lasts at least twelve   128 core cycles, 120.4 ns
 ring cycles
 the acknowledge synchronizer has at most    two stages (``ppe_sync``)
-five stages
+six stages
 ==========================================  ===================================
 
 The first requirement holds while ``core_clk`` runs at least four times as fast
@@ -513,9 +513,12 @@ as ``ring_clk``. The third holds while ``core_clk`` runs at most 128 / 12 =
 128 cycles exceed twelve ring cycles by 0.4 ns only, so neither clock may run
 faster than nominal in function mode.
 
-The ring model passes with five acknowledge stages and fails with six, where a
+The ring model passes with six acknowledge stages and fails with seven, where a
 repeat after a core reset leaves an acknowledge in the synchronizer that
-completes a later command. The rule that the node stays busy until the
+completes a later command. The node of release 1.0, which takes a header in the
+first cycle after its ring reset, passed with five and failed with six. The
+wait for an idle cycle delays the first header by one ring cycle and gives the
+acknowledge that cycle to fall. The rule that the node stays busy until the
 acknowledge has fallen is needed from four stages on. It is kept as margin for
 the two stages built.
 
@@ -571,7 +574,8 @@ alone                whose first beat has left, tokens back at engine 0 empty,
                      tables initialized again, profiles and status counters
                      zero, a pending command executed after initialization
 ``ring_rst_n``       ring node and its half of the handshake idle, frames in
-alone                passage cut, contexts flow on unchanged
+alone                passage cut, no word decoded or forwarded until an idle
+                     cycle, contexts flow on unchanged
 ===================  =========================================================
 
 The edge counts and the outcome at the ports are in the interface
@@ -864,6 +868,66 @@ reset synchronizers          8
 total                        13,892
 ===========================  ======
 
+Releases and the functional ECO
+-------------------------------
+
+Release 1.0 (commit 6aff44e) is the layout that the flow made from its RTL.
+Release 1.1 changes the ring node alone (design review R16), and the change is
+carried into the routed release 1.0 layout by a functional ECO rather than by a
+new run of the flow, so that the placement, clock tree, pins and timing that
+were signed off stay as they are.
+
+The release 1.0 database is rebuilt from committed files by running the flow on
+the release's RTL. That RTL differs from the current RTL in
+``ppe_ring_node.sv`` alone, and the release copy in ``release/1.0`` takes its
+place in the flow's file list. The flow repeats exactly at a fixed thread
+count (a clean clone of release 1.0 rebuilt a byte-identical final DEF), so
+the rebuilt database is the signed-off one. Keeping the 1.0 netlist as a
+generated file would save only the synthesis step, since the layout must be
+rebuilt from it in any case, and the RTL file is the smaller input. The flow
+then needs no second copy of its settings. ``make gds-1.0`` builds release 1.0
+alone.
+
+==============  ===============================  =====================================
+Stage           Script                           Result
+==============  ===============================  =====================================
+``eco_synth``   ``tools/synth.tcl``              current RTL synthesized as for 1.0
+``eco_diff``    ``scripts/eco_diff``             changed endpoints and the patch
+``eco_patch``   ``flow/eco_patch.tcl``           patch applied, placed and routed
+``eco_final``   ``flow/finish.tcl``              fill, checks, netlist, DEF, SPEF
+``eco_gds``     ``flow/gds.py``                  GDS
+==============  ===============================  =====================================
+
+Synthesis optimizes the whole block again, so the new netlist differs from the
+layout's netlist in structure throughout, and the difference is found by
+function rather than by name. ``eco_diff`` simulates both netlists in words of
+2,048 bits, with the same random values on the inputs, on the register outputs
+(matched by register name, without the synthesis suffix) and on the macro
+outputs, and with ``scan_en`` and ``scan_mode`` low. Every register data pin,
+clock-gate input, macro input and output port whose value differs has changed.
+``scan_out``, which the layout rewires, is left out. The script fails when the
+two netlists differ in ports, registers or macros, and when no endpoint
+differs.
+
+The patch copies the new netlist's fan-in cone of each changed endpoint and
+connects the copy's inputs to the layout's nets of the same registers and
+ports, after the port buffers. The copy drives the endpoint's net, found by
+going back from the endpoint through buffers that feed it alone, so that hold
+buffers of release 1.0 stay in the path. Gates of the layout that then drive
+nothing are removed. The patched netlist is simulated again with two fresh
+seeds and must match the new one at every endpoint. The layout tool's own
+netlist update would take on the whole resynthesized netlist and rework far
+more than the ring node, so it is not used.
+
+``eco_patch`` applies the patch to the release 1.0 database by query. Each new
+cell starts at the centre of the cells that it connects to. Fillers within
+3 um of that point are removed, every other cell is locked, and detailed
+placement legalizes the new cells. Fillers that no new cell overlaps are put
+back under their own names, and the stage fails if any cell of release 1.0 has
+moved. The nets whose pins changed lose their wires and are routed again by
+incremental global and detailed routing, and the rest of the wiring is kept.
+``eco_final`` fills the remaining gaps and runs the checks of release 1.0.
+
 Verification
 ------------
 
@@ -1155,15 +1219,19 @@ The ring model has a ring controller and two nodes in a loop. The first node is
 complete with its core and follows ``ppe_ring_node`` and ``ppe_control``. The
 second answers frames without a handshake, so that replies of the first pass a
 further node with hop zero. The controller sends counter clears and counter
-reads only, with hops of at most one and an idle word between frames. A ring
-reset of the first node and a core reset with its initialization can start at
-any step, alone or overlapping. The second node is never reset. Profile and
+reads only, with hops of at most one. It leaves an idle word between frames,
+or in the back-to-back configurations sends frames without one. A ring reset
+of the first node and a core reset with its initialization can start at any
+step, alone or overlapping. After its ring reset the first node waits for an
+idle word, as ``ppe_ring_node`` does since release 1.1, and a constant selects
+the node of release 1.0 instead. The second node is never reset. Profile and
 status commands, ``STATUS``, ``RESULT``, unknown ops and the content of data and
 result words are left out. Time is counted in ring cycles under the timing of
 section Control.
 
 The model checks that a reply is never taken as a command, that only a whole
-frame executes and every whole frame comes back answered, that the command
+frame executes and every whole frame comes back answered, that a word taken as
+a header is a header, that frames reach the controller whole or cut, that the command
 fields never change while the core can take them, that no stale acknowledge
 completes a command, that a command runs once for each acceptance except after
 a core reset, and that the handshake returns to idle once resets stop. A
@@ -1172,9 +1240,11 @@ message that a state does not expect is an error.
 Model results
 ~~~~~~~~~~~~~
 
-The figures below come from the last ``make model`` run, with two threads and a
-limit of 300 s for each configuration. In that run every negative configuration
-failed on its named property, and the whole target took 8 min 26 s.
+The figures below come from ``make model`` runs with two threads and a limit of
+300 s for each configuration, the pipeline rows from the last whole run (8 min
+26 s) and the ring rows from the run of the thirteen ring configurations after
+the node's wait was modelled (56 s). In both every negative configuration
+failed on its named property.
 
 =========================  ===========  =======  ==============================
 Passing run                States       Seconds  Configuration
@@ -1183,6 +1253,9 @@ Passing run                States       Seconds  Configuration
 ``pipeline_commands``      9,178,284    149      clears, snapshot reads,
                                                  malformed first beats
 ``pipeline_latency_13``    547,903      7        policer update in cycle 11
-``ring``                   90,115       1        two acknowledge stages
-``ring_slow_acknowledge``  161,699      2        five acknowledge stages
+``ring``                   85,253       1        two acknowledge stages
+``ring_slow_acknowledge``  197,737      3        six acknowledge stages
+``ring_back_to_back``      160,561      1        frames without idle words,
+                                                 releases at every word
+``ring_1_0``               92,544       1        release 1.0 node, idle words
 =========================  ===========  =======  ==============================

@@ -40,13 +40,12 @@ export GDS_ALLOW_EMPTY = fakeregfile_*
 
 BACKEND_SETTINGS = $(CORNER_SETTINGS) SDC_FUNC SDC_SHIFT DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET
 
-.PHONY: stitch cts route eco final gds scan-flush
+.PHONY: stitch cts route eco final scan-flush
 stitch: $(BUILD)/stitch/stitch.odb
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
-gds: $(BUILD)/final/$(DESIGN).gds
 
 $(eval $(call pnr_stage,stitch,flow/scan_stitch.tcl,$(BUILD)/detailed/detailed.odb,$(SDC_FUNC) $(RC_FILE),\
   SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_CLOCKS SYNC_FIRST_STAGES PORT_BUFFER ASYNC_STAGES))
@@ -71,5 +70,5 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
 	  > $(BUILD)/gds/log 2>&1 || { tail -20 $(BUILD)/gds/log; exit 1; }
 
 # scan chain flush on the final netlist
-scan-flush: $(BUILD)/final/final.odb $(BUILD)/stitch/stitch.odb
-	tests/scan/flush.sh $(BUILD)/final/final.v $(BUILD)/stitch/reports/scan_chains.rpt $(BUILD)/scan_flush
+scan-flush: $(BUILD)/eco_final/eco_final.odb $(BUILD)/stitch/stitch.odb
+	tests/scan/flush.sh $(BUILD)/eco_final/eco_final.v $(BUILD)/stitch/reports/scan_chains.rpt $(BUILD)/scan_flush

@@ -1,6 +1,7 @@
 include tools/views.mk
 
-FINAL = $(BUILD)/final
+FINAL = $(BUILD)/eco_final
+FINAL_DB = $(FINAL)/eco_final
 VIEWS = $(BUILD)/views
 
 # Corners of the views, those that sign-off judges. The kit's TT libraries give the typical corner,
@@ -34,18 +35,18 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views_$(corner)/m
 $(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D); cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(FINAL)/final.odb
-	@mkdir -p $(@D); cp $(FINAL)/final.v $@
+$(VIEWS)/$(DESIGN).v: $(FINAL_DB).odb
+	@mkdir -p $(@D); cp $(FINAL_DB).v $@
 
 # pin order from the final DEF
-$(VIEWS)/$(DESIGN).pins: scripts/pin_order $(FINAL)/final.odb
-	@mkdir -p $(@D); scripts/pin_order $(FINAL)/final.def --output $@
+$(VIEWS)/$(DESIGN).pins: scripts/pin_order $(FINAL_DB).odb
+	@mkdir -p $(@D); scripts/pin_order $(FINAL_DB).def --output $@
 
 # abstract
-$(eval $(call stamp,views_abstract,flow/views.tcl $(FINAL)/final.odb,$(LIBRARY_SETTINGS) PNR_VERSION))
+$(eval $(call stamp,views_abstract,flow/views.tcl $(FINAL_DB).odb,$(LIBRARY_SETTINGS) PNR_VERSION))
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views_abstract/inputs.sha256
 	@mkdir -p $(VIEWS); echo "views_abstract: running"
-	@STAGE_IN=$(FINAL)/final.odb VIEWS=$(VIEWS) REPORTS=$(BUILD)/views_abstract VIEW_CORNER=abstract \
+	@STAGE_IN=$(FINAL_DB).odb VIEWS=$(VIEWS) REPORTS=$(BUILD)/views_abstract VIEW_CORNER=abstract \
 	  $(call measure,$(BUILD)/views_abstract) $(call views_run,flow/views.tcl) > $(BUILD)/views_abstract/log 2>&1 \
 	  || { tail -20 $(BUILD)/views_abstract/log; exit 1; }
 
@@ -53,11 +54,11 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/views_abstract/inputs.sha256
 # delays reach the model. The kit has one set of extraction rules, so the parasitics are the same at
 # every corner.
 define views_corner
-$(eval $(call stamp,views_$(1),flow/views.tcl $(FINAL)/final.odb $(SDC_FUNC) $(RCX_RULES),\
+$(eval $(call stamp,views_$(1),flow/views.tcl $(FINAL_DB).odb $(SDC_FUNC) $(RCX_RULES),\
   $(LIBRARY_SETTINGS) LIBS_$(1) PNR_VERSION RCX_RULES EXTRACT_ARGS VIEW_TIMER_SETTINGS))
 $(VIEWS)/$(DESIGN)_$(1).lib $(VIEWS)/$(DESIGN)_$(1).spef &: $(BUILD)/views_$(1)/inputs.sha256
 	@mkdir -p $(VIEWS); echo "views_$(1): running"
-	@STAGE_IN=$(FINAL)/final.odb VIEWS=$(VIEWS) REPORTS=$(BUILD)/views_$(1) VIEW_CORNER=$(1) VIEW_MODE= \
+	@STAGE_IN=$(FINAL_DB).odb VIEWS=$(VIEWS) REPORTS=$(BUILD)/views_$(1) VIEW_CORNER=$(1) VIEW_MODE= \
 	  VIEW_LIB_FILES='$(LIBS_$(1))' \
 	  $(call measure,$(BUILD)/views_$(1)) $(call views_run,flow/views.tcl) > $(BUILD)/views_$(1)/log 2>&1 \
 	  || { tail -20 $(BUILD)/views_$(1)/log; exit 1; }
@@ -70,11 +71,11 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call views_corner,$(corner))))
 # Constraints of mode $(2) at corner $(1), with the port budgets resolved on that corner's parasitics.
 # A constraint that names nothing in the layout fails the view as it fails the CI flow.
 define views_constraints
-$(eval $(call stamp,views_$(2)_$(1),flow/views.tcl $(FINAL)/final.odb $(MODE_SDC_$(2)) $(VIEWS)/$(DESIGN)_$(1).spef,\
+$(eval $(call stamp,views_$(2)_$(1),flow/views.tcl $(FINAL_DB).odb $(MODE_SDC_$(2)) $(VIEWS)/$(DESIGN)_$(1).spef,\
   $(LIBRARY_SETTINGS) LIBS_$(1) PNR_VERSION VIEW_TIMER_SETTINGS))
 $(VIEWS)/$(DESIGN)_$(2)_$(1).sdc: $(BUILD)/views_$(2)_$(1)/inputs.sha256
 	@mkdir -p $(VIEWS); echo "views_$(2)_$(1): running"
-	@STAGE_IN=$(FINAL)/final.odb VIEWS=$(VIEWS) REPORTS=$(BUILD)/views_$(2)_$(1) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
+	@STAGE_IN=$(FINAL_DB).odb VIEWS=$(VIEWS) REPORTS=$(BUILD)/views_$(2)_$(1) VIEW_CORNER=$(1) VIEW_MODE=$(2) \
 	  VIEW_LIB_FILES='$(LIBS_$(1))' \
 	  $(call measure,$(BUILD)/views_$(2)_$(1)) $(call views_run,flow/views.tcl) > $(BUILD)/views_$(2)_$(1)/log 2>&1 \
 	  || { tail -20 $(BUILD)/views_$(2)_$(1)/log; exit 1; }
@@ -102,7 +103,7 @@ check-views: $(VIEW_FILES)
 	@cmp -s $(VIEWS)/$(DESIGN).gds $(FINAL)/$(DESIGN).gds || { echo "check-views: the GDS is not the final one"; exit 1; }
 	@fail=0; \
 	$(foreach part,$(CHECK_PARTS),\
-	  $(call check_settings,$(part)) VIEWS=$(VIEWS) REPORTS=$(VIEWS_CHECK) FINAL_DEF=$(FINAL)/final.def \
+	  $(call check_settings,$(part)) VIEWS=$(VIEWS) REPORTS=$(VIEWS_CHECK) FINAL_DEF=$(FINAL_DB).def \
 	    CHECK_LEF=$(CHECK_LEF) VIEW_CORNERS='$(VIEW_CORNERS)' \
 	    $(call views_check_run,flow/check_views.tcl) > $(VIEWS_CHECK)/$(part).log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK)/$(part).log; fail=1; }; \
@@ -240,9 +241,9 @@ signoff:
 signoff-run:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG)
 
-check-slvt-final: $(FINAL)/final.odb
-	scripts/check_slvt $(FINAL)/final.v
+check-slvt-final: $(FINAL_DB).odb
+	scripts/check_slvt $(FINAL_DB).v
 
-check-floorplan-final: $(BUILD)/scan/scan.odb $(FINAL)/final.odb
-	scripts/check_floorplan --placed $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --lef $(LEF_FILES) \
+check-floorplan-final: $(BUILD)/scan/scan.odb $(FINAL_DB).odb
+	scripts/check_floorplan --placed $(FINAL_DB).def --floorplan $(FLOORPLAN_DEF) --lef $(LEF_FILES) \
 	  --settings flow/config.mk --halo $(MACRO_HALO)

@@ -19,6 +19,7 @@ class Netlist:
         self.widths = {}
         self.instances = {}
         self.alias = {}
+        self.constants = {}
 
     def net(self, name):
         while name in self.alias:
@@ -34,8 +35,9 @@ def tokens(text):
         yield word[1:] if word.startswith("\\") else word
 
 
-def bits(netlist, words):
-    """Expands one connection (net, bit, range, constant or concatenation) into bit names, most significant first."""
+def bits(netlist, words, constants=False):
+    """Expands one connection (net, bit, range, constant or concatenation) into bit names, most significant first.
+    With constants, a constant bit is named const0 or const1, else const."""
     result = []
     index = 0
     while index < len(words):
@@ -45,7 +47,11 @@ def bits(netlist, words):
             continue
         if re.match(r"\d+'", word):
             size = int(word.split("'")[0])
-            result.extend(["const"] * size)
+            if constants:
+                value = constant_bits(word)
+                result.extend(f"const{bit}" for bit in value.rjust(size, "0")[-size:])
+            else:
+                result.extend(["const"] * size)
             index += 1
             continue
         if index + 1 < len(words) and words[index + 1] == "[":
@@ -69,7 +75,16 @@ def bits(netlist, words):
     return result
 
 
-def read_verilog(path, top=None):
+def constant_bits(word):
+    size, literal = word.split("'")
+    base = {"b": 2, "h": 16, "d": 10, "o": 8}[literal[0].lower()]
+    digits = literal[1:].replace("_", "")
+    if re.search(r"[xXzZ]", digits):
+        raise ValueError(f"constant {word} has unknown bits")
+    return format(int(digits, base), "b")
+
+
+def read_verilog(path, top=None, constants=False):
     netlist = Netlist()
     with open_text(path) as source:
         words = list(tokens(source.read()))
@@ -102,10 +117,13 @@ def read_verilog(path, top=None):
                     netlist.ports[name] = word
         elif word == "assign":
             equal = statement.index("=")
-            left = bits(netlist, statement[1:equal])
-            right = bits(netlist, statement[equal + 1:])
+            left = bits(netlist, statement[1:equal], constants)
+            right = bits(netlist, statement[equal + 1:], constants)
             for target, source in zip(left, right):
-                if source != "const" and target != source:
+                if source.startswith("const"):
+                    if constants:
+                        netlist.constants[target] = source[5:]
+                elif target != source:
                     netlist.alias[source] = target
         elif len(statement) > 2:
             instance = Instance(statement[1], statement[0])
@@ -132,7 +150,7 @@ def read_verilog(path, top=None):
                         if depth == 0:
                             break
                         close += 1
-                    instance.pins[pin] = bits(netlist, statement[position + 3:close])
+                    instance.pins[pin] = bits(netlist, statement[position + 3:close], constants)
                     position = close + 1
                 else:
                     position += 1

@@ -1,10 +1,20 @@
 include = "signoff/redondo_ppe.limits.toml"
 design = "design.json"
 
+# Release 1.1: the release 1.0 layout with the functional ECO of the ring node, against the RTL
+# synthesized again
 [files]
-synth = "build/redondo_ppe/synth/redondo_ppe.v"
-def = "build/redondo_ppe/final/final.def"
-gds = "build/redondo_ppe/final/redondo_ppe.gds"
+synth = "build/redondo_ppe/eco_synth/redondo_ppe.v"
+def = "build/redondo_ppe/eco_final/eco_final.def"
+gds = "build/redondo_ppe/eco_final/redondo_ppe.gds"
+
+[frozen]
+start = "build/redondo_ppe/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_ring_node._0572_", "u_ring_node._0786_", "u_ring_node._0787_", "u_ring_node._0788_"]
+reason = """the ECO removes the four release 1.0 gates of the ring node (an inverter and three AND gates) that \
+formed the next word_position[1:0] and ring_out_valid, which the new cells replace; filler cells give way to the \
+new cells and are not compared"""
 
 # modes
 [[mode]]

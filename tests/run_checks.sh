@@ -65,6 +65,18 @@ expect fail "signal routing layers M2-M9, not M2-M7" floorplan $cases/floorplan_
 expect fail "starting utilization 41.70%" scripts/check_floorplan --placed $cases/floorplan_good.def \
   --floorplan $cases/utilization_low.def --lef $lefs --settings $cases/routing_layers_good.tcl --halo 2
 
+# functional ECO difference
+eco_libs=$(ls $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_SS_nldm_2*.lib*)
+eco_out=$(mktemp -d)
+eco_diff() {
+  scripts/eco_diff --layout $cases/eco_layout.v --new "$1" --lib $eco_libs --hold scan_en --ignore 'scan_out*' \
+    --patch $eco_out/patch.txt --report $eco_out/difference.rpt
+}
+expect pass "cells to remove 1" eco_diff $cases/eco_new.v
+expect fail "port y is in tests/cases/eco_layout.v and not in" eco_diff $cases/eco_new_port_renamed.v
+expect fail "no endpoint differs" eco_diff $cases/eco_new_unchanged.v
+rm -rf "$eco_out"
+
 rm -f "$log"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

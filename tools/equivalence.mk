@@ -1,4 +1,4 @@
-# The CI flow's last netlist against the RTL. The checker refuses paths through a link and inputs in its
+# The CI flow's last netlist against the RTL that it was built from. The checker refuses paths through a link and inputs in its
 # working folder, so it runs in the real build folder with its inputs one folder below.
 EQ_STAGE ?= global
 EQ_THREADS ?= $(THREADS)
@@ -21,7 +21,7 @@ equivalence: $(BUILD)/$(EQ_STAGE)/$(EQ_STAGE).odb $(BUILD)/synth/$(DESIGN).v
 
 # reference from the RTL, and the synthesis stages as hints
 	@$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(BASE_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/st
 
