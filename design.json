@@ -66,6 +66,7 @@
       "+test=malformed",
       "+test=time",
       "+test=ring",
+      "+test=ring_release",
       "+test=limits +preload=tests/cases/limits_preload.txt"
     ]
   },

@@ -394,6 +394,7 @@ module ppe_tb;
   bit           ring_taken;
   logic [3:0]   ring_op;
   bit           ring_reset_held;
+  bit           ring_waiting;
   longint       ring_assert_cycle;
   longint       ring_release_cycle;
 
@@ -402,16 +403,24 @@ module ppe_tb;
     return cycle < ring_release_cycle + RELEASE_CYCLES;
   endfunction
 
-  // words are counted within each run of valid words, and every third one is a header
+  // Words are counted within each run of valid words, and every third one is a header. After a ring reset
+  // the node passes nothing until it has sampled an idle cycle, and an idle sample at R5 counts.
   function automatic void sample_ring();
     logic [31:0] word;
     ring_expect = EXPECT_NONE;
     ring_expect_mask = '1;
     word = ring_in_data;
-    if (ring_logic_in_reset(ring_cycle) || !ring_in_valid) begin
+    if (ring_logic_in_reset(ring_cycle)) begin
+      ring_waiting = 1;
       ring_position = 0;
       return;
     end
+    if (!ring_in_valid) begin
+      ring_waiting = 0;
+      ring_position = 0;
+      return;
+    end
+    if (ring_waiting) return;
     ring_expect = EXPECT_WORD;
     if (ring_position == 0) begin
       ring_op = word[27:24];
@@ -731,10 +740,11 @@ module ppe_tb;
     set_ring_reset(1'b1);
   endtask
 
-  // waits for the first ring cycle in which the node takes words again
+  // The next frame's header is sampled at R6, the first edge at which the node can take one, because
+  // the node drops every word until it has sampled the idle cycle at R5.
   task automatic ring_wait_release();
     wait (!ring_reset_held);
-    while (ring_cycle < ring_release_cycle + RELEASE_CYCLES - 1) @(negedge ring_clk);
+    while (ring_cycle < ring_release_cycle + RELEASE_CYCLES) @(negedge ring_clk);
   endtask
 
   // port changes are kept 40 ps clear of the clock edges, so that the edge counts are exact
@@ -1466,7 +1476,7 @@ module ppe_tb;
           push_event(ITEM_CLOSE, change);
           ring_read(OP_COUNTER_READ, index_x, $sformatf("R2 read after ring reset in phase %0d", phase), value);
         end
-        report_group("R2 ring reset in each phase", errors_before, "11 phases of a clear, status in the first ring cycle");
+        report_group("R2 ring reset in each phase", errors_before, "11 phases of a clear, status in the first frame after release");
 
         // R5 ring reset in each word of an outgoing reply
         errors_before = errors;
@@ -1873,6 +1883,125 @@ module ppe_tb;
     report_group("busy status", errors_before, "commands refused while one is pending");
   endtask
 
+  // fields drawn one at a time, because simulators order the arguments of one call differently
+  function automatic logic [63:0] random_profile();
+    int unsigned rate;
+    int unsigned committed;
+    int unsigned excess;
+    rate = stimulus.between(1, 65535);
+    committed = stimulus.between(0, 524287);
+    excess = stimulus.between(0, 524287);
+    return profile_word(1, rate, committed, excess);
+  endfunction
+
+  // ring reset released inside a run of frames sent back to back
+  task automatic test_ring_release();
+    string places [4];
+    logic [9:0] indices [3];
+    int packets [3];
+    int kept_number;
+    int written_number;
+    logic [63:0] kept_profile;
+    logic [63:0] written_profile;
+    logic [63:0] lookalike;
+    logic [63:0] value;
+    logic [31:0] words [$];
+    logic [31:0] replies [$];
+    int errors_before;
+    int length;
+    int cut;
+    int frames;
+    int offset;
+    places = '{"header", "data[63:32]", "data[31:0]", "an idle cycle"};
+    start_up();
+
+    // Every case has its own flows A, C and D and its own profiles, so that a wrong command in one case
+    // leaves the next case's checks untouched.
+    for (int place = 0; place < 4; place++) begin
+      indices = '{10'h0a5 + 10'h101 * 10'(place), 10'h13c + 10'h101 * 10'(place), 10'h2d1 + 10'h101 * 10'(place)};
+      kept_number = 4 + place;
+      written_number = 8 + place;
+      kept_profile = random_profile();
+      written_profile = '0;
+      write_profile(kept_number, kept_profile);
+      for (int i = 0; i < 3; i++) begin
+        foreach (indices[f]) begin
+          length = stimulus.between(64, 1518);
+          queue_context(key_for(indices[f]), length, 0, 1);
+        end
+      end
+      packets = '{3, 3, 3};
+      drain();
+      errors_before = errors;
+
+      // Each data word, taken as a header, is a command for this node. The upper one clears flow A, the
+      // lower one writes the kept profile with the next frame's header and upper word, which nobody sends.
+      lookalike = {ring_header(0, 3'd0, OP_COUNTER_CLEAR, 4'd0, indices[0]), ring_header(0, 3'd0, OP_PROFILE_WRITE, 4'd0, 10'(kept_number))};
+
+      // a NOP that passes whole, a clear of C cut by the reset, then more clears of C
+      cut = 1 + place % 2;
+      frames = place == 3 ? 4 : 6;
+      offset = place == 3 ? 0 : place;
+      words = '{ring_header(0, 3'd0, OP_NOP, 4'd0, indices[1]), lookalike[63:32], lookalike[31:0]};
+      for (int f = 1; f < frames; f++) begin
+        words.push_back(ring_header(0, 3'd0, OP_COUNTER_CLEAR, 4'd0, indices[1]));
+        words.push_back(lookalike[63:32]);
+        words.push_back(lookalike[31:0]);
+      end
+
+      // Word w of the run is sampled at edge w. The node is in reset from edge 3 + cut and runs again from
+      // edge 12 + offset (R5), which samples word 12 + offset or, after a run of four frames, the idle cycle.
+      fork
+        ring_run(words, replies);
+        begin
+          @(negedge ring_clk);
+          ring_wait(1 + cut);
+          #1300;
+          set_ring_reset(1'b0);
+          ring_wait(7 + offset - cut);
+          #2100;
+          set_ring_reset(1'b1);
+        end
+      join
+
+      if (replies.size() != 3 + cut) begin
+        fail($sformatf("release on %s: %0d words passed the node, expected %0d", places[place], replies.size(), 3 + cut));
+      end else begin
+        if (replies[0] !== ring_header(1, 3'd0, OP_NOP, STATUS_OK, indices[1]) || {replies[1], replies[2]} !== lookalike)
+          fail($sformatf("release on %s: NOP before the reset answered %h %h %h", places[place], replies[0], replies[1], replies[2]));
+        if (replies[3] !== ring_header(1, 3'd0, OP_COUNTER_CLEAR, STATUS_OK, indices[1]))
+          fail($sformatf("release on %s: header of the cut frame answered %h", places[place], replies[3]));
+        if (cut == 2 && replies[4] !== lookalike[63:32])
+          fail($sformatf("release on %s: second word of the cut frame passed as %h", places[place], replies[4]));
+      end
+
+      // the frame straight after the idle cycle is taken
+      if (place % 2 == 0) begin
+        clear_counter(indices[2], $sformatf("clear of flow %h after release on %s", indices[2], places[place]));
+        packets[2] = 0;
+      end else begin
+        written_profile = random_profile();
+        write_profile(written_number, written_profile);
+      end
+
+      foreach (indices[f]) begin
+        ring_read(OP_COUNTER_READ, indices[f], $sformatf("read of flow %h after release on %s", indices[f], places[place]), value);
+        if (value[23:0] != 24'(packets[f]))
+          fail($sformatf("release on %s: flow %h counts %0d packets, expected %0d", places[place], indices[f], value[23:0], packets[f]));
+      end
+      ring_read(OP_PROFILE_READ, 10'(kept_number), $sformatf("read of profile %0d after release on %s", kept_number, places[place]), value);
+      if (value !== kept_profile)
+        fail($sformatf("release on %s: profile %0d reads %h, expected %h", places[place], kept_number, value, kept_profile));
+      ring_read(OP_PROFILE_READ, 10'(written_number), $sformatf("read of profile %0d after release on %s", written_number, places[place]), value);
+      if (value !== written_profile)
+        fail($sformatf("release on %s: profile %0d reads %h, expected %h", places[place], written_number, value, written_profile));
+
+      report_group($sformatf("ring release on %s", places[place]), errors_before,
+                   $sformatf("%0d words passed before the cut, %0d dropped while waiting, %s in the first frame after the idle cycle",
+                             3 + cut, place == 3 ? 0 : 6 - offset, place % 2 == 0 ? "counter clear" : "profile write"));
+    end
+  endtask
+
   // The register-file models place the same words once the initialization has ended, and a counter or
   // policer entry is named by its macro instance and row.
   function automatic void preload_model(string path);
@@ -2076,6 +2205,7 @@ module ppe_tb;
     ring_taken = 0;
     ring_op = '0;
     ring_reset_held = 1;
+    ring_waiting = 1;
     ring_assert_cycle = -100;
     ring_release_cycle = 0;
     core_rst_n = 1'b0;
@@ -2126,6 +2256,7 @@ module ppe_tb;
       "malformed": test_malformed();
       "time": test_time();
       "ring": test_ring();
+      "ring_release": test_ring_release();
       "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
