@@ -7,9 +7,43 @@ stage across a channel on the east edge. The instances share the chip's time
 base, the register ring and its clock, and the scan controls. The port list
 and the behaviour at the ports are in the interface specification.
 
-The figures below come from the final layout of release 1.0. The run that
-made each is named with it, and the run table of the project's runs gives the
-commit.
+The figures below come from the final layout of release 1.0 unless release
+1.1 is named. The run that made each is named with it, and the run table of
+the project's runs gives the commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 layout with a functional ECO of the ring node
+(design review R16). Eight cells were added beside the ring node and four
+removed, no other cell moved, and the outline, pins, pin order and clock tree
+are those of release 1.0. For the chip the change is this:
+
+* A node whose ring reset is released while frames pass no longer risks
+  executing a command that was not sent. It decodes and forwards nothing
+  until it samples an idle cycle, so each instance's ``ring_rst_n`` may come
+  from a reset other than the controller's (see `Register ring`_).
+* The hold requirement of ``ring_in_valid`` rises, because the gate that now
+  takes it to ``ring_out_valid`` is faster than the one it replaces. Its setup
+  requirement rises by up to 4.6 ps.
+
+  ======  =========================  =========================
+  Corner  hold, rise (1.0 to 1.1)    hold, fall (1.0 to 1.1)
+  ======  =========================  =========================
+  slow    24.5 to 54.8 ps            58.3 to 79.4 ps
+  typical 29.1 to 47.5 ps            48.4 to 61.9 ps
+  fast    25.1 to 38.9 ps            37.2 to 47.8 ps
+  ======  =========================  =========================
+
+  Under the block's own constraints views the hold slack of ``ring_in_valid``
+  falls from 92.9 to 72.0 ps at SS, from 60.3 to 46.6 ps at TT and from 41.2
+  to 30.4 ps at FF (flat timing in ``make check-model``), so the ring budget
+  of the port budgets below still holds with margin.
+* Every other arc of the timing models moves by at most 4.2 ps (``in_valid``
+  at SS), from the coupling of the rerouted nets and the extraction of the
+  changed neighbourhood. The abstract and the pin order are unchanged, and
+  the constraints views differ only in the comment that names the reference
+  register.
 
 Hand-off views
 --------------

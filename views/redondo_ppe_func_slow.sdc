@@ -36,7 +36,7 @@ set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
 # core_clk reaches g_engine[7].u_engine.stage[11]$_SDFF_PP0_/CLK,
 # the register nearest its mean arrival of 339.0 ps, at 310.9 ps early and 367.2 ps late.
-# ring_clk reaches u_ring_node.result[31]$_DFFE_PP_/CLK,
+# ring_clk reaches u_ring_node.command_data[28]$_DFFE_PP_/CLK,
 # the register nearest its mean arrival of 130.2 ps, at 119.6 ps early and 140.7 ps late.
 
 # contexts from the parser, west

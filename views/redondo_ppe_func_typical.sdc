@@ -36,8 +36,8 @@ set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
 # core_clk reaches u_policer_table.g_bank[2].returned[37]$_DFF_P_/CLK,
 # the register nearest its mean arrival of 240.1 ps, at 222.0 ps early and 258.3 ps late.
-# ring_clk reaches u_ring_node.frame_command$_DFFE_PP_/CLK,
-# the register nearest its mean arrival of 91.1 ps, at 83.9 ps early and 98.4 ps late.
+# ring_clk reaches u_ring_node.result[24]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 91.2 ps, at 83.9 ps early and 98.4 ps late.
 
 # contexts from the parser, west
 set_input_delay -clock core_clk -max 683.3 [get_ports {in_valid in_start in_data[*]}]

@@ -36,8 +36,8 @@ set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
 # core_clk reaches u_policer_table.g_bank[2].returned[37]$_DFF_P_/CLK,
 # the register nearest its mean arrival of 240.1 ps, at 222.0 ps early and 258.3 ps late.
-# ring_clk reaches u_ring_node.frame_command$_DFFE_PP_/CLK,
-# the register nearest its mean arrival of 91.1 ps, at 83.9 ps early and 98.4 ps late.
+# ring_clk reaches u_ring_node.result[24]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 91.2 ps, at 83.9 ps early and 98.4 ps late.
 
 # core clock ports
 set_input_delay -clock core_clk -max 4258.3 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
