@@ -75,6 +75,11 @@ reason = "scan flops and chains are added after synthesis, and functional mode h
 patch = "tests/faults/byte_count_39_bits.patch"
 fails = "bench"
 
+# ring node of release 1.0, caught by the ring_release run
+[[fault]]
+patch = "tests/faults/ring_node_release_1_0.patch"
+fails = "bench"
+
 # hand-off views as committed against those just built by make views
 [[rebuilt]]
 committed = "views/redondo_ppe.lef"
