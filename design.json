@@ -66,7 +66,6 @@
       "+test=malformed",
       "+test=time",
       "+test=ring",
-      "+test=ring_release",
       "+test=limits +preload=tests/cases/limits_preload.txt"
     ]
   },

@@ -206,10 +206,10 @@ negative run is one that must fail on its named property.
        register is added. Frames in passage are cut or dropped whole, and cut
        frames execute nothing. Frames back to back are still decoded as sent
        while the node stays out of reset.
-     - bench run ring_release (release at every word position of frames back
-       to back, data words that would decode as commands, counter and profile
-       reads), also in gatesim on the final netlist; make model, run
-       ring_back_to_back and negative run ring_back_to_back_1_0
+     - bench run ring_reset, release cases (release at every word position of
+       frames back to back, data words that would decode as commands, counter
+       and profile reads), also in gatesim on the final netlist; make model,
+       run ring_back_to_back and negative run ring_back_to_back_1_0
    * - R17
      - low
      - The ring ports leave 4 ns outside the block at each end, so each block
@@ -291,8 +291,8 @@ negative run is one that must fail on its named property.
        Resets, and Ring reset alone states by edges which words are decoded,
        dropped or cut, the earliest header at R6, and the header of a frame
        sent at R5+4 or later taken when frames keep the idle cycle.
-     - bench run ring_release (an idle cycle at R5 and a header at R6, and a
-       release on each word of a frame)
+     - bench run ring_reset, release cases (an idle cycle at R5 and a header
+       at R6, and a release on each word of a frame)
    * - R23
      - medium
      - A reply that reaches a node in reset or waiting for its first idle
@@ -303,8 +303,8 @@ negative run is one that must fail on its named property.
        lost whole or cut at such a node, and that the controller must bound
        its wait for each reply and repeat a request whose reply is missing or
        cut. The integration notes repeat the rule.
-     - bench run ring_release (ring output low while the node waits, the
-       next frame after the idle cycle answered)
+     - bench run ring_reset, release cases (ring output low while the node
+       waits, the next frame after the idle cycle answered)
    * - R24
      - low
      - A command whose last word is taken one edge before the reset takes
@@ -325,8 +325,8 @@ negative run is one that must fail on its named property.
        that the idle cycle is what ends a node's wait after a release.
      - The integration notes allow a separate reset for each instance and
        give the idle cycle as what lets a released node take the next frame.
-     - bench run ring_release (the node's ring reset released alone while the
-       controller keeps sending)
+     - bench run ring_reset, release cases (the node's ring reset released
+       alone while the controller keeps sending)
    * - R26
      - low
      - While the node waits, ``ring_out_data`` carries the incoming words

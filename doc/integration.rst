@@ -27,13 +27,13 @@ are those of release 1.0. For the chip the change is this:
   takes it to ``ring_out_valid`` is faster than the one it replaces. Its setup
   requirement rises by up to 4.6 ps.
 
-  ======  =========================  =========================
-  Corner  hold, rise (1.0 to 1.1)    hold, fall (1.0 to 1.1)
-  ======  =========================  =========================
-  slow    24.5 to 54.8 ps            58.3 to 79.4 ps
-  typical 29.1 to 47.5 ps            48.4 to 61.9 ps
-  fast    25.1 to 38.9 ps            37.2 to 47.8 ps
-  ======  =========================  =========================
+  ========  =========================  =========================
+  Corner    hold, rise (1.0 to 1.1)    hold, fall (1.0 to 1.1)
+  ========  =========================  =========================
+  slow      24.5 to 54.8 ps            58.3 to 79.4 ps
+  typical   29.1 to 47.5 ps            48.4 to 61.9 ps
+  fast      25.1 to 38.9 ps            37.2 to 47.8 ps
+  ========  =========================  =========================
 
   Under the block's own constraints views the hold slack of ``ring_in_valid``
   falls from 92.9 to 72.0 ps at SS, from 60.3 to 46.6 ps at TT and from 41.2
@@ -56,21 +56,21 @@ also committed under ``views/``, and sign-off's ``rebuilt`` check compares
 them with the views just built. The layout, netlist and parasitics (130, 14
 and 87 MB) are built only.
 
-==============================  ========================================  ===============================
-File                            Content                                   Made by
-==============================  ========================================  ===============================
-``redondo_ppe.gds``             the final layout, register files as       ``flow/gds.py`` (copy)
-                                black boxes
-``redondo_ppe.lef``             abstract with pins, M9 supply straps      ``write_abstract_lef``
-                                and obstructions on M1 to M9
-``redondo_ppe.v``               the final netlist, scan included          ``flow/finish.tcl`` (copy)
-``redondo_ppe_CORNER.lib``      timing model of the ports in ``func``     ``write_timing_model``, one
-                                mode                                      session a corner
-``redondo_ppe_CORNER.spef``     parasitics of the final layout            ``extract_parasitics``
-``redondo_ppe_MODE_CORNER.sdc`` plain SDC of ``func`` or ``shift``, port  ``flow/views.tcl``, one session
-                                delays resolved at the corner             a mode and corner
-``redondo_ppe.pins``            edge, layer and position of each pin      ``scripts/pin_order``
-==============================  ========================================  ===============================
+================================  ========================================  ===============================
+File                              Content                                   Made by
+================================  ========================================  ===============================
+``redondo_ppe.gds``               the final layout, register files as       ``flow/gds.py`` (copy)
+                                  black boxes
+``redondo_ppe.lef``               abstract with pins, M9 supply straps      ``write_abstract_lef``
+                                  and obstructions on M1 to M9
+``redondo_ppe.v``                 the final netlist, scan included          ``flow/finish.tcl`` (copy)
+``redondo_ppe_CORNER.lib``        timing model of the ports in ``func``     ``write_timing_model``, one
+                                  mode                                      session a corner
+``redondo_ppe_CORNER.spef``       parasitics of the final layout            ``extract_parasitics``
+``redondo_ppe_MODE_CORNER.sdc``   plain SDC of ``func`` or ``shift``, port  ``flow/views.tcl``, one session
+                                  delays resolved at the corner             a mode and corner
+``redondo_ppe.pins``              edge, layer and position of each pin      ``scripts/pin_order``
+================================  ========================================  ===============================
 
 CORNER is ``slow``, ``typical`` or ``fast``, the kit's SS, TT and FF
 libraries at the sign-off corners. The kit has one set of extraction rules,

@@ -1011,8 +1011,16 @@ between the longest and the shortest over all runs.
        after it, and in each word of an outgoing reply. A command taken while
        the core is in reset must be dropped by a ring reset that follows. A
        ring reset and then a core reset are followed by commands and
-       contexts.
-     - R2, R5, R10, R20
+       contexts. The release cases follow (``+test=ring_release`` runs them
+       alone): a ring reset released inside frames sent back to back, so that
+       the first word sampled after release is a header, either data word, or
+       an idle cycle. Every data word, taken as a header, would be a hop-0
+       clear of a counted flow or a write of a profile. The ring output must
+       stay low until the node has sampled an idle cycle, apart from the
+       words forwarded before the reset, and counter and profile reads must
+       show that nothing unsent executed and that a frame sent after the idle
+       cycle did.
+     - R2, R5, R10, R16, R20, R22, R23, R25
    * - init
      - Two releases of the core reset, each followed by 160 contexts at full
        rate from the first cycle in which transfers are taken (in the second
@@ -1042,16 +1050,6 @@ between the longest and the shortest over all runs.
        frames cut after one and two words, profile and status counter reads,
        and commands refused as busy while one waits over a core reset.
      - R12, R16
-   * - ring_release
-     - A ring reset released inside frames sent back to back, so that the
-       first word sampled after release is a header, either data word, or an
-       idle cycle. Every data word, taken as a header, would be a hop-0 clear
-       of a counted flow or a write of a profile. The ring output must stay
-       low until the node has sampled an idle cycle, apart from the words
-       forwarded before the reset, and counter and profile reads must show
-       that nothing unsent executed and that a frame sent after the idle
-       cycle did.
-     - R16, R22, R23, R25
    * - limits
      - Counter and policer entries are placed in the banks before traffic.
        With ``+preload`` the register-file models load the words of

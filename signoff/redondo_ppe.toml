@@ -75,7 +75,7 @@ reason = "scan flops and chains are added after synthesis, and functional mode h
 patch = "tests/faults/byte_count_39_bits.patch"
 fails = "bench"
 
-# ring node of release 1.0, caught by the ring_release run
+# ring node of release 1.0, caught by the release cases of the ring_reset run
 [[fault]]
 patch = "tests/faults/ring_node_release_1_0.patch"
 fails = "bench"

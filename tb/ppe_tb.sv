@@ -2251,7 +2251,10 @@ module ppe_tb;
       "clear": test_clear();
       "clear_phase": test_clear_phase();
       "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        test_ring_release();
+      end
       "init": test_init();
       "malformed": test_malformed();
       "time": test_time();
