@@ -244,9 +244,12 @@ puts $summary "fillers removed [dict size $cleared]"
 puts $summary "fillers put back $restored"
 puts $summary "nets routed again [dict size $touched]"
 puts $summary "router violations $violations"
+set units [$block getDbUnitsPerMicron]
 foreach name $added {
   set inst [$block findInst $name]
-  puts $summary [format "added %-28s %-22s at %s" $name [[$inst getMaster] getName] [$inst getLocation]]
+  lassign [$inst getLocation] x y
+  puts $summary [format "added %-24s %-20s at (%.3f, %.3f) um" $name [[$inst getMaster] getName] \
+    [expr {$x / double($units)}] [expr {$y / double($units)}]]
 }
 foreach name $removed {
   puts $summary "removed $name"

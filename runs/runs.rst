@@ -25,6 +25,10 @@ run    content                      stage       WNS       TNS   hold    overflow
 10     release 1.0, commit          sign-off    +40.3     0     +5.6    0         0      10,389   r08
        6aff44e, ``--release``
 11     clean clone, commit 6aff44e  sign-off    +40.3     0     +5.6    0         0      10,389   r08
+12     functional ECO of R16,       ECO checks  +40.3     0     +5.6    0         0      10,389   r09
+       commit 089bbb4
+13     release 1.1 views and bench  sign-off    +40.3     0     +5.6    0         0      10,389   r09
+       run, commit c1a8f9e
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -33,3 +37,7 @@ committed views and a fault of the project's own, and wrote the same figures to 
 10 were release runs, with nothing open. Run 9, ``make signoff`` from a clean clone of the first release
 candidate, passed sign-off but failed the project's view read-back on the pin order's new header line,
 which commit 6aff44e fixed. Run 11 passed all 12 steps on the release commit.
+
+Runs 12 to 15 judge the release 1.0 layout with the functional ECO of release 1.1. Run 12 ran only the
+frozen, equivalence, slack, DRC and LVS checks, all passing. Run 13, the first whole run, failed only the
+design check, on a thirteenth bench run, and wrote the release 1.1 figures to ``signoff.csv``.

@@ -2,19 +2,19 @@ name,figure,value
 redondo_ppe,bench_contexts_per_kcycle,500
 redondo_ppe,bench_latency_longest,12
 redondo_ppe,bench_latency_shortest,12
-redondo_ppe,bench_sustained_end_ns,11909
-redondo_ppe,bench_sustained_start_ns,619
-redondo_ppe,cell_area_um2,10388.7
+redondo_ppe,bench_sustained_end_ns,11920
+redondo_ppe,bench_sustained_start_ns,630
+redondo_ppe,cell_area_um2,10389
 redondo_ppe,core_area_um2,30848.9
 redondo_ppe,die_area_um2,32481.9
 redondo_ppe,excepted_endpoints,588
 redondo_ppe,exceptions,18
-redondo_ppe,hold_slack_ns,0.005626
+redondo_ppe,hold_slack_ns,0.005581
 redondo_ppe,latency_spread,0
 redondo_ppe,max_delays_ns,0.941
 redondo_ppe,period_ns,0.941
-redondo_ppe,power_mw,203.273
+redondo_ppe,power_mw,203.253
 redondo_ppe,setup_slack_ns,0.040278
-redondo_ppe,synth_cells,50660
+redondo_ppe,synth_cells,50341
 redondo_ppe,timed_endpoints,59694
-redondo_ppe,wire_length_um,581000
+redondo_ppe,wire_length_um,581026

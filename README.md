@@ -9,39 +9,53 @@ order. The block is implemented flat in ASAP7 with 22 macros.
 
 ![Routed layout, 254 x 127 um](runs/layout.png)
 
-The routed layout above is drawn by `make picture-final` from the final DEF. West to east: ingress, counter
-table banks, engine ring, policer table banks, delay line and egress.
+The routed layout above is drawn by `make picture-final` from the final DEF of release 1.1. West to east:
+ingress, counter table banks, engine ring, policer table banks, delay line and egress.
 
 ## Status
 
-Release 1.0 is commit 6aff44e. The block is signed off at its targets, and the hand-off views and the
-[integration notes](doc/integration.rst) are complete. `signoff run signoff/redondo_ppe.toml --release` on
-the release commit ended in SIGNOFF PASS with nothing open (run 10), and `make signoff` from a clean clone of
-it rebuilt the same layout and passed all 12 of its steps (run 11). CI passed on it as well.
-[runs/r08_release.rst](runs/r08_release.rst) records the release. The figures below come from the whole sign-off run of commit 20ea568 (run 7 of the run table, figures in
-[runs/signoff.csv](runs/signoff.csv), excerpts in [runs/signoff/](runs/signoff/)), on a layout
-byte-identical to the one first signed off at commit 3e1fc74. The RTL is frozen at commit b30ceeb, and the
-outline at 254.88 x 127.44 um is held by a goal of the limits.
+Release 1.1 is the current release. It carries one functional change, the ring node's wait for an idle cycle
+after its ring reset (design review R16), into the routed layout of release 1.0 by a functional ECO: eight
+cells added beside the ring node, four removed, no other cell moved, and 15 nets routed again. The release
+commit, its `--release` run and its clean-clone `make signoff` are recorded in
+[runs/r09_eco.rst](runs/r09_eco.rst). The figures below come from the first whole sign-off run of the ECO
+layout (run 13 of the run table, figures in [runs/signoff.csv](runs/signoff.csv), excerpts in
+[runs/signoff/](runs/signoff/)). That run failed only the design check, on a thirteenth bench run, whose cases
+now run within another. The specification, section Releases and the functional ECO, gives the method, and
+the [integration notes](doc/integration.rst) say what changed for the chip.
 
-The design has 50,560 logic cells (`ENGINES` = 10), 13,894 flops in nine scan chains and 22 macros, in a die
-of 254.88 x 127.44 um (32,482 um2). Utilization is 45.94% at the floorplan and 50.8% after routing.
+Release 1.0 is commit 6aff44e, signed off by `signoff run --release` (run 10) and rebuilt from a clean clone
+by `make signoff` (run 11, [runs/r08_release.rst](runs/r08_release.rst)). In this checkout `make gds-1.0`
+builds its layout from its own ring node, kept in `release/1.0/`, and the 1.1 stages start from that
+database. `git checkout 6aff44e && make signoff` rebuilds and signs off release 1.0 as released.
+
+The block has 22 macros and 13,894 flops in nine scan chains, in a die of 254.88 x 127.44 um (32,482 um2),
+with `ENGINES` = 10. Its cells are counted three ways. The synthesis report and sign-off's `synth_cells`
+count every standard cell of a synthesized netlist, macros aside. Sign-off's `logic_cells` counts the same
+netlist without its buffers and ties, and `placed_cells` counts every cell of the final layout, taps, fill
+and the repair buffers of the back end included. For the netlist that release 1.0 was laid out from these
+are 50,660, 50,560 and 64,999 (run 7). Release 1.1 is judged against the current RTL synthesized again,
+which gives 50,341 and 50,284, and its layout holds 65,003 cells (run 13). Utilization is 45.94% at the
+floorplan and 50.8% after routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, run 7 |
-| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, run 7 |
-| die area | 32,481 to 32,482 um2 | 32,481.9 um2 | sign-off `goals`, run 7 |
-| starting utilization | 46% | 45.94% | `scripts/check_utilization`, scan-swap DEF, `make signoff` |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, run 13 |
+| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, run 13 |
+| release 1.0 layout kept | ports, pins, pin order, outline, clock tree and placement unchanged | 0 changes but the 4 removed gates; 8 cells added, 0 moved, 15 nets routed again | sign-off `frozen`, run 13 |
+| ECO netlist against the RTL synthesized again | equal | equal at every register, output and macro input | sign-off `equiv`, run 13 |
+| die area | 32,481 to 32,482 um2 | 32,481.9 um2 | sign-off `goals`, run 13 |
+| starting utilization | 46% | 45.94% | `scripts/check_utilization`, scan-swap DEF of release 1.0, `make signoff` |
 | SLVT share of cells | at most 35% | 8.3% synthesized, 5.4% final | `scripts/check_slvt`, `make signoff` |
-| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, run 7 |
+| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, run 13 |
 | bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, `make signoff` |
-| first beat out after first beat in | at most 13 cycles, equal | 12 in every run, spread 0 | bench `latency_longest` and `latency_shortest`, sign-off `goals` |
-| throughput | one context per two cycles | 500 contexts per 1,000 cycles | bench `contexts_per_kcycle`, run `test=workload` |
-| bench on the final netlist | every run passes | 12 runs from four starts | sign-off `gatesim`, run 7 |
-| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 7 |
-| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 7 |
-| mutants, seeds 11 and 23 | the same | 30 of 30 each, 17 and 18 of 20 | `--only mutants --seed N`, [runs/r06_closure.rst](runs/r06_closure.rst) |
-| Liberty model against flat timing | within 5 ps | 3.6 ps at SS, 3.3 at TT, 3.2 at FF | `make check-model`, [runs/r07_views.rst](runs/r07_views.rst) |
+| first beat out after first beat in | at most 13 cycles, equal | 12 in every run, spread 0 | bench `latency_longest` and `latency_shortest`, sign-off `goals`, run 13 |
+| throughput | one context per two cycles | 500 contexts per 1,000 cycles | bench `contexts_per_kcycle`, run `test=workload`, run 13 |
+| bench on the final netlist | every run passes | 13 runs from four starts | sign-off `gatesim`, run 13 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 13 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 13 |
+| mutants, seeds 11 and 23 | the same | 30 of 30 each, 17 and 18 of 20 | `--only mutants --seed N`, [runs/r09_eco.rst](runs/r09_eco.rst) |
+| Liberty model against flat timing | within 5 ps | 3.6 ps at SS, 3.3 at TT, 3.2 at FF | `make check-model`, [runs/r09_eco.rst](runs/r09_eco.rst) |
 
 What stays open, each with its reason in the documents named:
 
@@ -52,9 +66,10 @@ What stays open, each with its reason in the documents named:
   states no limit.
 - Surviving mutants. Every survivor of the three draws either changes nothing a port can observe or, for bit
   23 of a status counter, needs more contexts than any bench run (specification, Surviving mutants).
-- Documented limits of the design. Ring frames sent back to back across a ring-reset release can run three
-  words of two frames as one command, and a counter read has no time bound under a stream of malformed first
-  beats (design review R16 and R15, interface specification).
+- Documented limit of the design. A counter read has no time bound under a stream of malformed first beats
+  (design review R15, interface specification). The ring limit of release 1.0 (R16) is fixed in release 1.1.
+- The ECO leaves the hold requirement of `ring_in_valid` up to 30 ps higher than in release 1.0, still met
+  with margin inside the block's budget (integration notes, Release 1.1).
 - The timing models carry no exception with `-to` or `-through` and exist for `func` only, and the abstract
   needs an 8.64 um placement grid (integration notes, Timing model and Placement).
 - The pipeline model leaves out core reset and initialization (specification, Protocol models).
@@ -69,7 +84,7 @@ No row is pending in the sign-off lists.
 | [doc/interface.rst](doc/interface.rst) | ports, context format, register ring, commands, resets and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [views/](views/) | hand-off views of the final layout: abstract, timing models, constraints by mode and corner, pin order |
+| [views/](views/) | hand-off views of the release 1.1 layout: abstract, timing models, constraints by mode and corner, pin order |
 | [model/README.rst](model/README.rst) | protocol models |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 | [runs/](runs/) | run table, run records and sign-off report excerpts |
@@ -87,18 +102,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the project's own check tests, the sign-off groups lock, design, bench, coverage and mutants, the flow
-through global placement with its constraint, macro and supply checks, the equivalence of that netlist with the
-RTL, `signoff run --early` on the synthesized netlist and the placed layout, and the floorplan, utilization,
-SLVT and bank-depth checks.
+It runs the project's own check tests (the ECO difference script among them, on small netlists), the
+sign-off groups lock, design, bench, coverage and mutants on the current RTL, the release 1.0 flow through
+global placement with its constraint, macro and supply checks, the equivalence of that netlist with the
+release 1.0 RTL, `signoff run --early` on the synthesized netlist and the placed layout, and the floorplan,
+utilization, SLVT and bank-depth checks.
 
 Other targets:
 
 | target | result |
 |---|---|
 | `make place` | synthesis to detailed placement, one checkpoint per stage under `build/redondo_ppe/` |
-| `make gds` | scan stitching, clock trees, routing, routed ECO, fill, final netlist, DEF and GDS |
-| `make signoff` | the whole flow from a clean checkout and a whole `signoff run`, with the project's own checks |
+| `make gds-1.0` | release 1.0: scan stitching, clock trees, routing, routed repair, fill, final netlist, DEF and GDS |
+| `make gds` | release 1.1: release 1.0, then the current RTL synthesized again, the netlist difference, the patch placed and routed on the release 1.0 database, fill, final netlist, DEF and GDS under `eco_final/` |
+| `make signoff` | release 1.0 and the ECO from a clean checkout, the views, a whole `signoff run` and the project's own checks |
 | `make views` | hand-off views under `build/redondo_ppe/views/`: GDS, LEF, netlist, pin order, and Liberty, SPEF and plain SDC at SS, TT and FF |
 | `make check-views` | read every view back in a fresh session, each SDC view alone with the netlist, Liberty and SPEF of its corner |
 | `make check-model` | each corner's Liberty model against flat timing of the final layout, within 5 ps |
