@@ -1,14 +1,11 @@
-# Release 1.1: the current RTL carried into the routed layout of release 1.0 by a functional ECO. The
-# changed RTL is synthesized again, its difference from the layout's netlist found by simulation and
-# written as a patch, and the patch applied to the release 1.0 database with every old cell in place.
-
+# release 1.1, a functional ECO on the release 1.0 database
 ECO_HOLD_PORTS = scan_en scan_mode
 ECO_IGNORE_PORTS = scan_out*
 export ECO_PATCH = $(BUILD)/eco_diff/patch.txt
 export ECO_FILL_WINDOW = 3
 export ECO_FILL_PATTERN = FILLER*
 
-.PHONY: eco-synth eco-diff eco-patch eco-final gds gds-1.0 test-eco-diff
+.PHONY: eco-synth eco-diff eco-patch eco-final gds gds-1.0
 gds: $(BUILD)/eco_final/$(DESIGN).gds
 eco-synth: $(BUILD)/eco_synth/$(DESIGN).v
 eco-diff: $(ECO_PATCH)
