@@ -119,3 +119,55 @@ position not held while waiting                             ring word in ring cy
 waiting never decoded                                       ring word in ring cycle 855 with no word to pass
 an idle cycle does not end the wait                         ring word missing in ring cycle 12
 ==========================================================  ==================================================
+
+Release
+-------
+
+The release commit is 81c0820. ``signoff run signoff/redondo_ppe.toml -j 12 --release`` on it (run 14, 24
+minutes) ended in SIGNOFF PASS with nothing open, and ``record`` found all 21 figures within 2% of the
+``signoff.csv`` that run 13 wrote (``release/verdict_1_1.txt``):
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  bench        16 of 16 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 219 s
+   PASS  slack        39 of 39 items passed, 264 s
+   PASS  frozen       7 of 7 items passed, 290 s
+   PASS  lvs          7 of 7 items passed, 433 s
+   PASS  rtl          7 of 7 items passed, 496 s
+   PASS  gatesim      24 of 24 items passed, 883 s
+   PASS  drc          3 of 3 items passed, 978 s
+   PASS  mutants      2 of 2 items passed, 1061 s
+   PASS  ir           2 of 2 items passed, 1112 s
+   PASS  faults       2 of 2 items passed, 288 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS redondo_ppe: 32 passed; not applicable: antenna, levels
+
+``make signoff SIGNOFF_JOBS=12`` in a clean clone of commit 81c0820 (run 15, 41 minutes) ran the release
+1.0 flow from its RTL, the five ECO stages and the views, and passed all 12 steps
+(``release/make_signoff_1_1.txt``). Its release 1.0 final DEF and its release 1.1 final DEF are
+byte-identical to those of the working build, the 1.0 DEF being the one released, and every view it built
+equals the committed one. Its whole sign-off run passed 31 checks, with ``lock`` not applicable in the
+clone. CI (``.ci/run`` on a clean clone with an empty HOME) passed 9 of 9 steps in 9.5 minutes on commit
+90caa4e, which differs from the release commit only in the comments of two files and a list of phony
+targets.
+
+.. code-block:: text
+
+   == signoff-run
+   SIGNOFF PASS redondo_ppe: 31 passed; not applicable: lock, antenna, levels
+   == check-model
+     largest difference -3.6 ps (out_data[171] setup) over 1228 judged checks, bound 5 ps
+     largest difference -3.3 ps (out_data[46] setup) over 1228 judged checks, bound 5 ps
+     largest difference -3.2 ps (out_data[60] setup) over 1228 judged checks, bound 5 ps
+   == scan-flush
+   SCAN FLUSH PASS
+   == check-xprop
+   XPROP PASS
+   12 passed, 0 failed
+
+Not checked here: the whole ``make model`` target was not run as one (the thirteen ring configurations
+were, the pipeline configurations are unchanged), and no mutant draw of sign-off landed in the changed
+lines, which the six hand mutants above stand in for.

@@ -29,6 +29,9 @@ run    content                      stage       WNS       TNS   hold    overflow
        commit 089bbb4
 13     release 1.1 views and bench  sign-off    +40.3     0     +5.6    0         0      10,389   r09
        run, commit c1a8f9e
+14     release 1.1, commit          sign-off    +40.3     0     +5.6    0         0      10,389   r09
+       81c0820, ``--release``
+15     clean clone, commit 81c0820  sign-off    +40.3     0     +5.6    0         0      10,389   r09
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -40,4 +43,5 @@ which commit 6aff44e fixed. Run 11 passed all 12 steps on the release commit.
 
 Runs 12 to 15 judge the release 1.0 layout with the functional ECO of release 1.1. Run 12 ran only the
 frozen, equivalence, slack, DRC and LVS checks, all passing. Run 13, the first whole run, failed only the
-design check, on a thirteenth bench run, and wrote the release 1.1 figures to ``signoff.csv``.
+design check, on a thirteenth bench run, and wrote the release 1.1 figures to ``signoff.csv``. Run 14, the release run, ended in SIGNOFF PASS with
+nothing open, and run 15 passed all 12 steps of ``make signoff`` on the release commit.

@@ -14,15 +14,15 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 
 ## Status
 
-Release 1.1 is the current release. It carries one functional change, the ring node's wait for an idle cycle
+Release 1.1 is commit 81c0820. It carries one functional change, the ring node's wait for an idle cycle
 after its ring reset (design review R16), into the routed layout of release 1.0 by a functional ECO: eight
-cells added beside the ring node, four removed, no other cell moved, and 15 nets routed again. The release
-commit, its `--release` run and its clean-clone `make signoff` are recorded in
-[runs/r09_eco.rst](runs/r09_eco.rst). The figures below come from the first whole sign-off run of the ECO
-layout (run 13 of the run table, figures in [runs/signoff.csv](runs/signoff.csv), excerpts in
-[runs/signoff/](runs/signoff/)). That run failed only the design check, on a thirteenth bench run, whose cases
-now run within another. The specification, section Releases and the functional ECO, gives the method, and
-the [integration notes](doc/integration.rst) say what changed for the chip.
+cells added beside the ring node, four removed, no other cell moved, and 15 nets routed again.
+`signoff run signoff/redondo_ppe.toml --release` on the release commit ended in SIGNOFF PASS with nothing
+open (run 14), and `make signoff` from a clean clone of it rebuilt release 1.0, applied the ECO and passed all
+its steps with the same final DEF (run 15). [runs/r09_eco.rst](runs/r09_eco.rst) records the release. The
+figures below come from run 14 (figures in [runs/signoff.csv](runs/signoff.csv), written by run 13 on the same
+layout, excerpts in [runs/signoff/](runs/signoff/)). The specification, section Releases and the functional
+ECO, gives the method, and the [integration notes](doc/integration.rst) say what changed for the chip.
 
 Release 1.0 is commit 6aff44e, signed off by `signoff run --release` (run 10) and rebuilt from a clean clone
 by `make signoff` (run 11, [runs/r08_release.rst](runs/r08_release.rst)). In this checkout `make gds-1.0`
@@ -35,25 +35,25 @@ count every standard cell of a synthesized netlist, macros aside. Sign-off's `lo
 netlist without its buffers and ties, and `placed_cells` counts every cell of the final layout, taps, fill
 and the repair buffers of the back end included. For the netlist that release 1.0 was laid out from these
 are 50,660, 50,560 and 64,999 (run 7). Release 1.1 is judged against the current RTL synthesized again,
-which gives 50,341 and 50,284, and its layout holds 65,003 cells (run 13). Utilization is 45.94% at the
+which gives 50,341 and 50,284, and its layout holds 65,003 cells (run 14). Utilization is 45.94% at the
 floorplan and 50.8% after routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, run 13 |
-| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, run 13 |
-| release 1.0 layout kept | ports, pins, pin order, outline, clock tree and placement unchanged | 0 changes but the 4 removed gates; 8 cells added, 0 moved, 15 nets routed again | sign-off `frozen`, run 13 |
-| ECO netlist against the RTL synthesized again | equal | equal at every register, output and macro input | sign-off `equiv`, run 13 |
-| die area | 32,481 to 32,482 um2 | 32,481.9 um2 | sign-off `goals`, run 13 |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +40.3 ps func, +721 ps shift | sign-off `slack`, run 14 |
+| hold at SS and FF | 0 ps or more | +24.0 ps at SS, +5.6 ps at FF | sign-off `slack`, run 14 |
+| release 1.0 layout kept | ports, pins, pin order, outline, clock tree and placement unchanged | 0 changes but the 4 removed gates; 8 cells added, 0 moved, 15 nets routed again | sign-off `frozen`, run 14 |
+| ECO netlist against the RTL synthesized again | equal | equal at every register, output and macro input | sign-off `equiv`, run 14 |
+| die area | 32,481 to 32,482 um2 | 32,481.9 um2 | sign-off `goals`, run 14 |
 | starting utilization | 46% | 45.94% | `scripts/check_utilization`, scan-swap DEF of release 1.0, `make signoff` |
 | SLVT share of cells | at most 35% | 8.3% synthesized, 5.4% final | `scripts/check_slvt`, `make signoff` |
-| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, run 13 |
+| static drop per rail | at most 3% | VDD 2.15%, VSS 1.75% (estimate) | sign-off `ir`, run 14 |
 | bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, `make signoff` |
-| first beat out after first beat in | at most 13 cycles, equal | 12 in every run, spread 0 | bench `latency_longest` and `latency_shortest`, sign-off `goals`, run 13 |
-| throughput | one context per two cycles | 500 contexts per 1,000 cycles | bench `contexts_per_kcycle`, run `test=workload`, run 13 |
-| bench on the final netlist | every run passes | 13 runs from four starts | sign-off `gatesim`, run 13 |
-| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 13 |
-| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 13 |
+| first beat out after first beat in | at most 13 cycles, equal | 12 in every run, spread 0 | bench `latency_longest` and `latency_shortest`, sign-off `goals`, run 14 |
+| throughput | one context per two cycles | 500 contexts per 1,000 cycles | bench `contexts_per_kcycle`, run `test=workload`, run 14 |
+| bench on the final netlist | every run passes | 12 runs from four starts | sign-off `gatesim`, run 14 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 14 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 14 |
 | mutants, seeds 11 and 23 | the same | 30 of 30 each, 17 and 18 of 20 | `--only mutants --seed N`, [runs/r09_eco.rst](runs/r09_eco.rst) |
 | Liberty model against flat timing | within 5 ps | 3.6 ps at SS, 3.3 at TT, 3.2 at FF | `make check-model`, [runs/r09_eco.rst](runs/r09_eco.rst) |
 
