@@ -80,6 +80,31 @@ fails = "bench"
 patch = "tests/faults/ring_node_release_1_0.patch"
 fails = "bench"
 
+# ring node wait after a ring reset (release 1.1), each caught by the ring_reset run
+[[fault]]
+patch = "tests/faults/ring_wait_reset_to_header.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/ring_wait_reset_to_lower.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/ring_wait_not_held.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/ring_wait_valid_passed.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/ring_wait_never_decoded.patch"
+fails = "bench:run/test=ring_reset"
+
+[[fault]]
+patch = "tests/faults/ring_wait_not_ended_by_idle.patch"
+fails = "bench:run/test=ring_reset"
+
 # hand-off views as committed against those just built by make views
 [[rebuilt]]
 committed = "views/redondo_ppe.lef"
