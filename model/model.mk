@@ -20,7 +20,10 @@ MODEL_RUNS = pipeline_traffic pipeline_commands pipeline_no_invalidation pipelin
   pipeline_three_engines pipeline_latency_13 pipeline_latency_13_four_entries ring \
   ring_slow_acknowledge ring_acknowledge_limit ring_no_acknowledge_wait ring_no_reply_bit \
   ring_fields_reset ring_no_drop ring_fields_read_late ring_slow_request ring_no_rerun \
-  ring_back_to_back ring_1_0 ring_back_to_back_1_0
+  ring_back_to_back ring_1_0 ring_back_to_back_1_0 ring_initialization_10 \
+  ring_initialization_10_slow_acknowledge ring_initialization_10_acknowledge_limit \
+  ring_back_to_back_initialization_10 ring_no_initialization ring_no_initialization_slow_acknowledge \
+  ring_no_initialization_acknowledge_limit ring_back_to_back_no_initialization
 
 model_source_pipeline_traffic = ppe_pipeline
 model_set_pipeline_traffic = $(PIPELINE_TRAFFIC)
@@ -117,6 +120,43 @@ model_source_ring_back_to_back = ppe_ring
 model_set_ring_back_to_back = BACK_TO_BACK=true
 model_expect_ring_back_to_back = pass
 
+# At 833 ps the core starts its first command after a core reset ten whole ring cycles after the
+# acknowledge falls, against twelve at 941 ps. The runs without initialization show that the two stages
+# built need none, and that more than three stages do.
+RING_INITIALIZATION_10 = INITIALIZATION_CYCLES=10
+
+model_source_ring_initialization_10 = ppe_ring
+model_set_ring_initialization_10 = $(RING_INITIALIZATION_10)
+model_expect_ring_initialization_10 = pass
+
+model_source_ring_initialization_10_slow_acknowledge = ppe_ring
+model_set_ring_initialization_10_slow_acknowledge = $(RING_INITIALIZATION_10) ACKNOWLEDGE_STAGES=6
+model_expect_ring_initialization_10_slow_acknowledge = pass
+
+model_source_ring_initialization_10_acknowledge_limit = ppe_ring
+model_set_ring_initialization_10_acknowledge_limit = $(RING_INITIALIZATION_10) ACKNOWLEDGE_STAGES=7
+model_expect_ring_initialization_10_acknowledge_limit = no stale acknowledge completes a command
+
+model_source_ring_back_to_back_initialization_10 = ppe_ring
+model_set_ring_back_to_back_initialization_10 = BACK_TO_BACK=true $(RING_INITIALIZATION_10)
+model_expect_ring_back_to_back_initialization_10 = pass
+
+model_source_ring_no_initialization = ppe_ring
+model_set_ring_no_initialization = INITIALIZATION_CYCLES=0
+model_expect_ring_no_initialization = pass
+
+model_source_ring_no_initialization_slow_acknowledge = ppe_ring
+model_set_ring_no_initialization_slow_acknowledge = INITIALIZATION_CYCLES=0 ACKNOWLEDGE_STAGES=3
+model_expect_ring_no_initialization_slow_acknowledge = pass
+
+model_source_ring_no_initialization_acknowledge_limit = ppe_ring
+model_set_ring_no_initialization_acknowledge_limit = INITIALIZATION_CYCLES=0 ACKNOWLEDGE_STAGES=4
+model_expect_ring_no_initialization_acknowledge_limit = no stale acknowledge completes a command
+
+model_source_ring_back_to_back_no_initialization = ppe_ring
+model_set_ring_back_to_back_no_initialization = BACK_TO_BACK=true INITIALIZATION_CYCLES=0
+model_expect_ring_back_to_back_no_initialization = pass
+
 # The release 1.0 node takes the first valid word after its reset as a header. It must pass with the
 # idle word between frames and fail when frames come back to back.
 model_source_ring_1_0 = ppe_ring
@@ -161,5 +201,5 @@ $(MODEL_BUILD)/%.verdict: model-tools
 	  && grep -F "$$expect" $(MODEL_BUILD)/$*.log | grep -qE 'failed|violated'; then outcome=$$expect; \
 	else outcome="exit $$status, $$(grep -m1 -E 'failed|violated|not hit' $(MODEL_BUILD)/$*.log)"; fi; \
 	if [ "$$outcome" = "$$expect" ]; then verdict=ok; else verdict=MISSED; fi; \
-	printf '%-36s %-6s %9s states %4s s  %s\n' $* "$$verdict" "$${states:-?}" $$seconds "$$outcome" > $@
+	printf '%-42s %-6s %9s states %4s s  %s\n' $* "$$verdict" "$${states:-?}" $$seconds "$$outcome" > $@
 	@cat $@
