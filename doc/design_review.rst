@@ -11,6 +11,9 @@ specification before the RTL was changed, which drove ring resets released at
 every word position of frames with and without idle cycles, long runs of
 frames, commands taken just before the reset and releases while the core's
 acknowledge was high, through a chain of three nodes.
+Rows S1 and S2 come from the review of the plan for the 1,200 MHz grade
+(``core_clk`` at 0.833 ns), and concern the testbench and the ring handshake at
+its clock ratio of 12.
 The bench runs named in the last column are those of the specification,
 section Verification. A model run is named as ``make model`` runs it, and a
 negative run is one that must fail on its named property.
@@ -337,3 +340,33 @@ negative run is one that must fail on its named property.
        Zeroing them would add 32 endpoints to the ECO for no function.
      - bench ring output check (data compared only with ``ring_out_valid``
        high)
+   * - S1
+     - high
+     - At 0.833 ns the ring period is 12 core periods and 4 ps, so the ring
+       edge moves 4 ps a ring cycle against the core edge, and at 1.000 ns it
+       does not move at all. The bench reached each clear_phase window by
+       waiting for that drift. At 0.833 ns the run completed one of its six
+       sweeps and was stopped by the 200 us watchdog, and at 1.000 ns it
+       stopped in the first wait.
+     - The bench places the ring edge in the window at any clock ratio, by
+       lengthening one low phase of ``ring_clk`` between commands, and fails
+       a case that does not start in its window. Fixed delays that assumed
+       941 ps follow the period (specification, Verification).
+     - bench run clear_phase at 0.941 and 0.833 ns through sign-off of both
+       grades, and by hand at 1.000 ns (ratio 10), 0.952 ns (10.504) and
+       0.800 ns (12.5)
+   * - S2
+     - high
+     - The ring model counted core initialization as twelve ring cycles, which
+       holds only up to a ratio of 10.67. At 0.833 ns the 132 core cycles from
+       the acknowledge's fall to the first command start last 109.96 ns, ten
+       whole ring cycles, a case no model run covered.
+     - None needed. The model passes at ten ring cycles and at none with the
+       two acknowledge stages built, so initialization sets no upper limit on
+       the ratio. Six stages pass and seven fail at ten ring cycles, as at
+       twelve. The Handshake timing table gives both grades.
+     - make model, runs ring_initialization_10,
+       ring_back_to_back_initialization_10, ring_no_initialization and
+       ring_back_to_back_no_initialization, negative runs
+       ring_initialization_10_acknowledge_limit and
+       ring_no_initialization_acknowledge_limit

@@ -497,27 +497,59 @@ Requirement                                 As built
 ==========================================  ===================================
 a request change reaches the core, and the  at most three core cycles through
 core drops its acknowledge, within one      ``ppe_sync`` and one more to drop
-ring cycle                                  the acknowledge, 3.8 ns
+ring cycle                                  the acknowledge
 a ring reset lasts at least two             ``ppe_reset_sync`` keeps the node
 ``ring_clk`` edges                          in reset from A3 to R4, two edges
                                             for the shortest pulse
-core initialization lasts at least twelve   128 core cycles, 120.4 ns
-ring cycles
 the acknowledge synchronizer has at most    two stages (``ppe_sync``)
-six stages
+three stages, or at most six while core
+initialization lasts at least two ring
+cycles more than the stages
 ==========================================  ===================================
 
-The first requirement holds while ``core_clk`` runs at least four times as fast
-as ``ring_clk``. The third holds while ``core_clk`` runs at most 128 / 12 =
-10.67 times as fast. At 1.0625 GHz and 100 MHz the ratio is 10.625, and the
-128 cycles exceed twelve ring cycles by 0.4 ns only, so neither clock may run
-faster than nominal in function mode.
+Core initialization runs from the first core edge in reset, where the
+acknowledge falls, to the first edge on which the core can start a command. It
+lasts 132 core cycles: the second edge of the shortest reset pulse, the 128
+rows written in every bank, then ``init_done``, ``core_ready`` and the start.
+It is counted in the ring cycles that it holds whole at any phase between the
+clocks.
 
-The ring model passes with six acknowledge stages and fails with seven, where a
-repeat after a core reset leaves an acknowledge in the synchronizer that
-completes a later command. The node of release 1.0, which takes a header in the
-first cycle after its ring reset, passed with five and failed with six. The
-wait for an idle cycle delays the first header by one ring cycle and gives the
+=============================================  ===========  ===========
+Item                                           1,062.5 MHz  1,200 MHz
+=============================================  ===========  ===========
+``core_clk`` period                            941 ps       833 ps
+clock ratio                                    10.625       12.0
+request through ``ppe_sync`` and acknowledge   3.8 ns       3.3 ns
+dropped, four core cycles
+core initialization, 132 core cycles           124.2 ns     109.96 ns
+initialization in whole ring cycles            12           10
+most acknowledge stages that pass              6            6
+fewest acknowledge stages that fail            7            7
+=============================================  ===========  ===========
+
+The first requirement holds while ``core_clk`` runs at least four times as fast
+as ``ring_clk``. With the two stages built the ring model passes without any
+initialization, so the handshake sets no upper limit on the ratio. Six stages
+would need eight whole ring cycles of initialization, which the 132 core cycles
+give while the ratio stays below 132 / 8 = 16.5. At 1,200 MHz the 132 cycles
+fall 44 ps short of eleven ring cycles, so ten are counted. Clock uncertainty
+does not lower the count at either grade, even with 28 ps taken from every
+core cycle (120.5 ns and 106.3 ns).
+
+The ring model passes with six acknowledge stages and fails with seven at both
+grades. In the failing case a ring reset just after the acknowledge rises
+drops the request, the core drops its acknowledge at once, and the short pulse
+is still in the synchronizer when the next command raises its request after the
+node's wait. This case needs no core reset and does not depend on
+initialization. Below eight ring cycles of initialization the limit falls by
+one stage for each ring cycle, down to three stages without initialization.
+There a core reset cuts an acknowledge short, the core repeats the command
+before the falling request reaches it, and the acknowledge of the repeat, cut
+short in turn, completes the next command.
+
+The node of release 1.0, which takes a header in the first cycle after its ring
+reset, passes with five stages and fails with six at both grades. The wait for
+an idle cycle delays the first header by one ring cycle and gives the
 acknowledge that cycle to fall. The rule that the node stays busy until the
 acknowledge has fallen is needed from four stages on. It is kept as margin for
 the two stages built.
@@ -997,6 +1029,16 @@ between the longest and the shortest over all runs.
        completion time of the interface specification, and the next context
        of each must count 1.
      - R1, R9, R18, R19, R21
+   * - clear_phase
+     - Clears of one flow in traffic of that flow at spacings of 2, 4 and 6
+       cycles. Each stream starts at a context number that is a multiple of
+       ten, and the request at every offset of one turn of the engine ring
+       and in two phase windows of the clocks, 240 clears in all, so that
+       each engine meets the request in each cycle of its hold. The first
+       context of the flow after each clear must count 1, and over each
+       spacing it must fall in all ten places modulo ten. A clear that does
+       not start in its window fails the run.
+     - R1, S1
    * - core_reset
      - Core reset asserted in twelve phases around an outgoing first beat in
        traffic, with contexts from the first cycle after each release. A
@@ -1070,6 +1112,30 @@ between the longest and the shortest over all runs.
 In every run each output beat and ring word is checked against the reference
 model, including the cycle in which it leaves. The review rows are those of
 the design review.
+
+The testbench takes the core period from ``+period_ns`` and keeps the ring
+clock at 10 ns, so that it runs at either grade and at any ratio of the two
+clocks. The clear_phase run starts each clear with a falling ring edge in one
+of two windows after a rising core edge, each a tenth of the core period wide
+and starting at one fifth and at seven tenths of the period. The ring edge is
+not left to drift into a window, because it moves by only 4 ps a ring cycle at
+0.833 ns and not at all at 1.000 ns. The testbench lengthens one low phase of
+``ring_clk`` by less than a core period, so that the next falling edge lies in
+the middle of the window, and fails the run if a case starts outside its
+window. The shift is made between commands, with the ring idle and the
+handshake at rest. The ring node then sees one ring cycle longer than 10 ns and
+none shorter.
+
+Waits and bounds are counted in cycles of their own clock. The two profile
+writes of the policer run wait in core cycles, so that both fall inside its
+stream of 800 cycles, and the late core resets of the core_reset run are placed
+60 ps before a rising core edge. The other fixed delays do not depend on the
+core period. Delays after a ring edge place ring resets, and the core resets
+around a pending counter read, within the ring handshake, whose steps are ring
+cycles. Core reset changes from 50 to 300 ps after a falling core edge stay
+within the low phase down to a period of 0.7 ns. A reset change within 40 ps of
+a rising edge of its own clock is moved 80 ps later, which keeps the edge
+counts exact. The watchdog of 200 us is about three times the longest run.
 
 The bars are those of sign-off. All runs together reach 90% of the RTL's lines
 and branches, and catch 26 of 30 drawn mutants and 14 of 20 more in control
@@ -1177,8 +1243,8 @@ Protocol models
 ---------------
 
 Two Murphi models check the protocols of the table tokens and of the register
-ring. ``make model`` runs them with Rumur outside CI. It runs 5 configurations
-that must pass and 19 negative configurations, each of which removes or weakens
+ring. ``make model`` runs them with Rumur outside CI. It runs 13 configurations
+that must pass and 21 negative configurations, each of which removes or weakens
 one rule and must fail on a named property. The design review names the
 negative run that shows each of its findings, and the bench run that covers it
 where one exists.
@@ -1235,7 +1301,9 @@ idle word, as ``ppe_ring_node`` does since release 1.1, and a constant selects
 the node of release 1.0 instead. The second node is never reset. Profile and
 status commands, ``STATUS``, ``RESULT``, unknown ops and the content of data and
 result words are left out. Time is counted in ring cycles under the timing of
-section Control.
+section Control. Core initialization is twelve ring cycles by default, as at
+1,062.5 MHz, and ten or none in the runs named for it (section Handshake
+timing).
 
 The model checks that a reply is never taken as a command, that only a whole
 frame executes and every whole frame comes back answered, that a word taken as
@@ -1248,22 +1316,32 @@ message that a state does not expect is an error.
 Model results
 ~~~~~~~~~~~~~
 
-The figures below come from ``make model`` runs with two threads and a limit of
-300 s for each configuration, the pipeline rows from the last whole run (8 min
-26 s) and the ring rows from the run of the thirteen ring configurations after
-the node's wait was modelled (56 s). In both every negative configuration
-failed on its named property.
+The figures below come from one whole ``make model`` run with two threads and a
+limit of 300 s for each configuration (10 min 1 s), in which every passing
+configuration passed and every negative configuration failed on its named
+property.
 
-=========================  ===========  =======  ==============================
-Passing run                States       Seconds  Configuration
-=========================  ===========  =======  ==============================
-``pipeline_traffic``       7,308,940    119      both tables, no commands
-``pipeline_commands``      9,178,284    149      clears, snapshot reads,
-                                                 malformed first beats
-``pipeline_latency_13``    547,903      7        policer update in cycle 11
-``ring``                   85,253       1        two acknowledge stages
-``ring_slow_acknowledge``  197,737      3        six acknowledge stages
-``ring_back_to_back``      160,561      1        frames without idle words,
-                                                 releases at every word
-``ring_1_0``               92,544       1        release 1.0 node, idle words
-=========================  ===========  =======  ==============================
+===========================================  ===========  =======  ==============================
+Passing run                                  States       Seconds  Configuration
+===========================================  ===========  =======  ==============================
+``pipeline_traffic``                         7,308,940    115      both tables, no commands
+``pipeline_commands``                        9,178,284    145      clears, snapshot reads,
+                                                                   malformed first beats
+``pipeline_latency_13``                      547,903      7        policer update in cycle 11
+``ring``                                     85,253       1        two acknowledge stages
+``ring_slow_acknowledge``                    197,737      3        six acknowledge stages
+``ring_back_to_back``                        160,561      2        frames without idle words,
+                                                                   releases at every word
+``ring_1_0``                                 92,544       1        release 1.0 node, idle words
+``ring_initialization_10``                   78,029       1        initialization of ten ring
+                                                                   cycles (1,200 MHz)
+``ring_initialization_10_slow_acknowledge``  190,513      2        the same, six acknowledge
+                                                                   stages
+``ring_back_to_back_initialization_10``      146,473      1        the same, frames without idle
+                                                                   words
+``ring_no_initialization``                   59,981       1        no initialization
+``ring_no_initialization_slow_acknowledge``  97,513       1        the same, three acknowledge
+                                                                   stages
+``ring_back_to_back_no_initialization``      105,105      1        the same, frames without idle
+                                                                   words
+===========================================  ===========  =======  ==============================

@@ -13,13 +13,17 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 BANK_REQUEST ?= u_counter_table.request_* u_policer_table.request_*
 BANK_DATA ?= g_engine*.counter_data* g_engine*.policer_data_level* g_engine*.u_refill.elapsed*
 
-.PHONY: check-design check-function check-early check-floorplan check-utilization check-slvt check-bank-depth test-checks ci
+.PHONY: check-design check-function check-design-1200 check-early check-floorplan check-utilization check-slvt check-bank-depth test-checks ci
 
 check-design:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/design
 
 check-function:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# the 1,200 MHz grade's bench at its own period
+check-design-1200:
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_1200.toml --only design,bench --out $(SIGNOFF_OUT)/design_1200
 
 check-early: $(SYNTH_NETLIST) $(BUILD)/global/global.odb
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_synth
@@ -44,7 +48,7 @@ test-checks:
 
 # Every step runs and is counted. Steps that read the flow's outputs are counted as failed, not run,
 # when the flow fails, so that no stage is tried twice.
-CI_STEPS = test-checks check-function
+CI_STEPS = test-checks check-function check-design-1200
 CI_FLOW = ci-flow
 CI_FLOW_STEPS = equivalence check-early check-floorplan check-utilization check-slvt check-bank-depth
 

@@ -15,6 +15,7 @@ module ppe_tb;
   localparam int LATENCY_SLACK = 4;
   localparam int MOST_ERRORS   = 20;
   localparam int RING_HALF_PS  = 5000;
+  localparam int RING_START_PS = 3217;
 
   logic         core_clk;
   logic         core_rst_n;
@@ -77,12 +78,23 @@ module ppe_tb;
     end
   end
 
-  // the ring clock starts at an offset that no core edge shares
+  // The ring clock starts at an offset that no core edge shares. A delay set in ring_delay_ps
+  // lengthens the low phase under way once, and ring_rise_ps follows the rising edges.
+  time ring_rise_ps;
+  int  ring_delay_ps;
+
   initial begin
     ring_clk = 1'b0;
-    #3217;
+    ring_rise_ps = RING_START_PS + RING_HALF_PS;
+    ring_delay_ps = 0;
+    #(RING_START_PS);
     forever begin
       #(RING_HALF_PS);
+      if (ring_delay_ps != 0) begin
+        #(ring_delay_ps);
+        ring_rise_ps += ring_delay_ps;
+        ring_delay_ps = 0;
+      end
       ring_clk = 1'b1;
       #(RING_HALF_PS);
       ring_clk = 1'b0;
@@ -722,12 +734,24 @@ module ppe_tb;
     repeat (cycles) @(negedge ring_clk);
   endtask
 
-  // falling ring edge in a window after a rising core edge, a tenth of a core period wide
-  task automatic ring_wait_phase(int low_ps);
+  // Puts the next falling ring edge in the middle of a window after a rising core edge, a tenth of a
+  // core period wide, by lengthening the low phase before it by less than a core period. The shift is
+  // made only between commands, with ring_in_valid low and the handshake idle, so the node sees one
+  // ring cycle longer than 10 ns and none shorter, and nothing is crossing between the clocks.
+  task automatic ring_place_phase(int low_ps, string name);
+    int period_ps;
     int width_ps;
-    width_ps = (core_low_ps + core_high_ps) / 10;
+    longint phase_ps;
+    period_ps = core_low_ps + core_high_ps;
+    width_ps = period_ps / 10;
     @(negedge ring_clk);
-    while ($time - core_edge_time < low_ps || $time - core_edge_time >= low_ps + width_ps) @(negedge ring_clk);
+    phase_ps = longint'($time) + 2 * RING_HALF_PS - core_low_ps;
+    ring_delay_ps = int'(((low_ps + width_ps / 2 - phase_ps) % period_ps + period_ps) % period_ps);
+    @(negedge ring_clk);
+    phase_ps = longint'($time - core_edge_time);
+    if (phase_ps < low_ps || phase_ps >= low_ps + width_ps)
+      fail($sformatf("%s: falling ring edge %0d ps after the rising core edge, outside the window from %0d to %0d ps",
+                     name, phase_ps, low_ps, low_ps + width_ps));
   endtask
 
   // resets
@@ -757,7 +781,7 @@ module ppe_tb;
 
   task automatic set_ring_reset(logic value);
     longint phase;
-    phase = ($time - 8217) % (2 * RING_HALF_PS);
+    phase = ($time - ring_rise_ps) % (2 * RING_HALF_PS);
     if (phase < 40 || phase > 2 * RING_HALF_PS - 40) #80;
     ring_rst_n = value;
   endtask
@@ -1004,10 +1028,11 @@ module ppe_tb;
           throttle();
         end
       end
+      // waits in core cycles, so that both writes land inside the stream of 800 cycles at any clock ratio
       begin
-        ring_wait(30);
+        core_wait(200);
         write_profile(9, profile_word(1, 40, 1800, 600));
-        ring_wait(20);
+        core_wait(100);
         write_profile(9, profile_word(1, 16'h5000, 3000, 200));
       end
     join
@@ -1277,7 +1302,7 @@ module ppe_tb;
           first_number = accepted_number;
           first_output = outputs.size();
           running = 1;
-          ring_wait_phase(windows[w]);
+          ring_place_phase(windows[w], $sformatf("clear at spacing %0d offset %0d", spacings[s], offset));
           fork
             begin
               core_wait(offset);
@@ -1346,7 +1371,7 @@ module ppe_tb;
           target = last_context_cycle + LATENCY;
           offset = iteration / 2 - 5;
           while (core_cycle < target + offset) @(negedge core_clk);
-          #(iteration % 2 == 0 ? 60 : 410);
+          #(iteration % 2 == 0 ? 60 : core_low_ps - 60);
           set_core_reset(1'b0);
           core_wait(5);
           #(stimulus.below(450));
