@@ -32,6 +32,12 @@ run    content                      stage       WNS       TNS   hold    overflow
 14     release 1.1, commit          sign-off    +40.3     0     +5.6    0         0      10,389   r09
        81c0820, ``--release``
 15     clean clone, commit 81c0820  sign-off    +40.3     0     +5.6    0         0      10,389   r09
+16     1,200 MHz grade, bench of    bench       n/a       n/a   n/a     n/a       n/a    n/a      r10
+       release 1.1, commit 5fd7f2b
+17     bench at any ratio, release  function    n/a       n/a   n/a     n/a       n/a    n/a      r10
+       1.1, commit 7acbe09
+18     bench at any ratio, 1,200    bench       n/a       n/a   n/a     n/a       n/a    n/a      r10
+       MHz grade, commit 7acbe09
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -45,3 +51,8 @@ Runs 12 to 15 judge the release 1.0 layout with the functional ECO of release 1.
 frozen, equivalence, slack, DRC and LVS checks, all passing. Run 13, the first whole run, failed only the
 design check, on a thirteenth bench run, and wrote the release 1.1 figures to ``signoff.csv``. Run 14, the release run, ended in SIGNOFF PASS with
 nothing open, and run 15 passed all 12 steps of ``make signoff`` on the release commit.
+
+Runs 16 to 18 judge the testbench, not a layout. Run 16 ran the design and bench checks of the 1,200 MHz
+grade's configuration on the release 1.1 bench and failed the clear_phase run at the watchdog. Run 17 ran the
+design, bench, gatesim, coverage, mutants and faults checks of release 1.1 with the changed bench on the
+release 1.1 netlists, and run 18 the design and bench checks of the 1,200 MHz grade, both passing.

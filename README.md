@@ -29,6 +29,14 @@ by `make signoff` (run 11, [runs/r08_release.rst](runs/r08_release.rst)). In thi
 builds its layout from its own ring node, kept in `release/1.0/`, and the 1.1 stages start from that
 database. `git checkout 6aff44e && make signoff` rebuilds and signs off release 1.0 as released.
 
+A second grade, `redondo_ppe_1200`, is planned with `core_clk` at 0.833 ns (1,200 MHz) and the function,
+ports, pins, outline and port budgets of release 1.1. Its limits are locked in
+`signoff/redondo_ppe_1200.limits.toml`. Its configuration, `signoff/redondo_ppe_1200.toml`, names
+`design_1200.json` and the grade's constraints, and runs the bench at 0.833 ns, where all twelve runs pass
+(run 18). The bench places the two clocks' phases at any ratio, and the ring handshake holds at the grade's
+ratio of 12 ([runs/r10_clock_ratio.rst](runs/r10_clock_ratio.rst)). The grade has no layout yet, so its
+configuration fails every check past the bench on a missing file.
+
 The block has 22 macros and 13,894 flops in nine scan chains, in a die of 254.88 x 127.44 um (32,482 um2),
 with `ENGINES` = 10. Its cells are counted three ways. The synthesis report and sign-off's `synth_cells`
 count every standard cell of a synthesized netlist, macros aside. Sign-off's `logic_cells` counts the same
@@ -103,7 +111,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the project's own check tests (the ECO difference script among them, on small netlists), the
-sign-off groups lock, design, bench, coverage and mutants on the current RTL, the release 1.0 flow through
+sign-off groups lock, design, bench, coverage and mutants on the current RTL, the design and bench groups of
+the 1,200 MHz grade, the release 1.0 flow through
 global placement with its constraint, macro and supply checks, the equivalence of that netlist with the
 release 1.0 RTL, `signoff run --early` on the synthesized netlist and the placed layout, and the floorplan,
 utilization, SLVT and bank-depth checks.
