@@ -577,7 +577,9 @@ zero written, landed and counted, acknowledge      5 core cycles
 The core side takes at most 46 core cycles, 43.3 ns, so the acknowledge rises
 at most 53.3 ns after ring edge 0. The first acknowledge stage samples it at
 ring edge 6, the second shows it at edge 7, and ``done`` is set at edge 8, or
-at edge 9 if the first stage resolves late. A command that does not wait for
+at edge 9 if the first stage resolves late. At 1,200 MHz the core side takes
+at most 38.3 ns, the acknowledge rises by 48.3 ns, and ``done`` is set at edge
+7 or 8. A command that does not wait for
 the engines is faster. A counter read without malformed input raises its
 acknowledge within 16 core cycles of the request, and ``done`` is set by edge 5,
 or 6 if the first stage resolves late.

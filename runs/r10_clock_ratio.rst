@@ -114,6 +114,10 @@ mutants and faults checks with the changed bench on the release 1.1 netlists:
 
 Coverage and the default mutant draw are those of release 1.1 (99.0% of lines,
 98.7% of branches, 27 of 30 and 18 of 20, survivors 8, 15, 27, 107 and 110).
+Run 19, a whole ``signoff run signoff/redondo_ppe.toml`` of release 1.1 with the
+changed bench and the new faults, ended in SIGNOFF PASS with 32 passed (not
+applicable: antenna, levels) and every figure within 2% of the record, in
+24 minutes at 12 jobs.
 
 Ring handshake at a ratio of 12
 -------------------------------

@@ -38,6 +38,8 @@ run    content                      stage       WNS       TNS   hold    overflow
        1.1, commit 7acbe09
 18     bench at any ratio, 1,200    bench       n/a       n/a   n/a     n/a       n/a    n/a      r10
        MHz grade, commit 7acbe09
+19     release 1.1 with the new     sign-off    +40.3     0     +5.6    0         0      10,389   r10
+       bench, commit 7371306
 =====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -55,4 +57,5 @@ nothing open, and run 15 passed all 12 steps of ``make signoff`` on the release 
 Runs 16 to 18 judge the testbench, not a layout. Run 16 ran the design and bench checks of the 1,200 MHz
 grade's configuration on the release 1.1 bench and failed the clear_phase run at the watchdog. Run 17 ran the
 design, bench, gatesim, coverage, mutants and faults checks of release 1.1 with the changed bench on the
-release 1.1 netlists, and run 18 the design and bench checks of the 1,200 MHz grade, both passing.
+release 1.1 netlists, and run 18 the design and bench checks of the 1,200 MHz grade, both passing. Run 19,
+a whole run of release 1.1 with the new bench and the six new faults, ended in SIGNOFF PASS.

@@ -34,7 +34,8 @@ ports, pins, outline and port budgets of release 1.1. Its limits are locked in
 `signoff/redondo_ppe_1200.limits.toml`. Its configuration, `signoff/redondo_ppe_1200.toml`, names
 `design_1200.json` and the grade's constraints, and runs the bench at 0.833 ns, where all twelve runs pass
 (run 18). The bench places the two clocks' phases at any ratio, and the ring handshake holds at the grade's
-ratio of 12 ([runs/r10_clock_ratio.rst](runs/r10_clock_ratio.rst)). The grade has no layout yet, so its
+ratio of 12 ([runs/r10_clock_ratio.rst](runs/r10_clock_ratio.rst)). A whole run of release 1.1 with this bench
+ended in SIGNOFF PASS (run 19). The grade has no layout yet, so its
 configuration fails every check past the bench on a missing file.
 
 The block has 22 macros and 13,894 flops in nine scan chains, in a die of 254.88 x 127.44 um (32,482 um2),
