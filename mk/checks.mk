@@ -21,9 +21,9 @@ check-design:
 check-function:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
-# the 1,200 MHz grade's bench at its own period
+# the 1,200 MHz grade: its locked files and its bench at its own period
 check-design-1200:
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_1200.toml --only design,bench --out $(SIGNOFF_OUT)/design_1200
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN)_1200.toml --only lock,design,bench --out $(SIGNOFF_OUT)/design_1200
 
 check-early: $(SYNTH_NETLIST) $(BUILD)/global/global.odb
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_synth

@@ -83,7 +83,7 @@ What stays open, each with its reason in the documents named:
   needs an 8.64 um placement grid (integration notes, Timing model and Placement).
 - The pipeline model leaves out core reset and initialization (specification, Protocol models).
 
-No row is pending in the sign-off lists.
+The one list of open items is `tb/pending`, which sign-off reads for both configurations; it holds no row.
 
 ## Documents
 
