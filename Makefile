@@ -11,12 +11,17 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = place
 
 BUILD ?= build/$(DESIGN)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
 
-# Release 1.0 is laid out from its own RTL, which differs from the current RTL in the ring node alone.
-# Release 1.1 is that layout with the functional ECO of the current RTL (mk/eco.mk).
+# Release 1.0 is laid out from its own RTL, which differs from release 1.1's in the ring node alone.
+# Release 1.1 is that layout with the functional ECO of its RTL (mk/eco.mk). The 1,200 MHz grade is laid
+# out from its own RTL.
+ifeq ($(GRADE),1200)
+BASE_RTL_FILES := $(RTL_FILES)
+else
 BASE_RTL_FILES := $(patsubst rtl/ppe_ring_node.sv,release/1.0/ppe_ring_node.sv,$(RTL_FILES))
+endif
 
 .PHONY: all synth floorplan scan global place report picture picture-final ci-flow clean-flow FORCE
 
@@ -28,7 +33,7 @@ global: $(BUILD)/global/global.odb
 place: $(BUILD)/detailed/detailed.odb
 report: $(BUILD)/report/groups.rpt
 picture: $(BUILD)/picture/layout.png
-picture-final: runs/layout.png
+picture-final: $(LAYOUT_PICTURE)
 
 # Content stamps. A stage runs again when the digest of its input files and settings changes, whatever the
 # files' dates, because its checkpoint depends on the stamp alone and the stamp is rewritten only on a change.
@@ -69,7 +74,7 @@ $(eval $(call pnr_stage,macros,flow/macros.tcl,$(BUILD)/floorplan/floorplan.odb,
 
 $(eval $(call pnr_stage,pdn,flow/pdn.tcl,$(BUILD)/macros/macros.odb,,TAP_CELL TAP_DISTANCE MACRO_HALO POWER_NET GROUND_NET))
 
-$(eval $(call pnr_stage,pins,flow/pins.tcl,$(BUILD)/pdn/pdn.odb,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_PIN_LAYER INGRESS_WIDTH))
+$(eval $(call pnr_stage,pins,flow/pins.tcl,$(BUILD)/pdn/pdn.odb,$(PIN_LEF),MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_PIN_LAYER INGRESS_WIDTH PIN_LEF))
 
 $(eval $(call pnr_stage,scan,flow/scan_swap.tcl,$(BUILD)/pins/pins.odb,,SCAN_TWINS SCAN_ENABLE_PORT ASYNC_STAGES))
 
@@ -97,13 +102,13 @@ $(BUILD)/picture/layout.png: $(BUILD)/picture/inputs.sha256
 	@for image in layout grid density congestion; do test -s $(@D)/$$image.png || { echo "picture: $$image.png not written"; exit 1; }; done
 
 # pictures of the routed layout, and the small one that the README shows
-$(eval $(call stamp,picture_final,flow/picture.tcl $(BUILD)/eco_final/eco_final.odb,LEF_FILES VIEW_VERSION))
+$(eval $(call stamp,picture_final,flow/picture.tcl $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb,LEF_FILES VIEW_VERSION))
 $(BUILD)/picture_final/layout.png: $(BUILD)/picture_final/inputs.sha256
 	@echo "picture_final: drawing"; rm -f $(@D)/*.png
-	@STAGE_IN=$(BUILD)/eco_final/eco_final.def REPORTS=$(@D) $(call view_run,flow/picture.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
+	@STAGE_IN=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def REPORTS=$(@D) $(call view_run,flow/picture.tcl) > $(@D)/log 2>&1 || { tail -20 $(@D)/log; exit 1; }
 	@for image in layout grid density congestion; do test -s $(@D)/$$image.png || { echo "picture_final: $$image.png not written"; exit 1; }; done
 
-runs/layout.png: $(BUILD)/picture_final/layout.png
+$(LAYOUT_PICTURE): $(BUILD)/picture_final/layout.png
 	convert $< -resize 800x $@
 
 # CI: through global placement, then the checks on its logs and reports. A log or report that is missing
@@ -131,5 +136,17 @@ clean-flow:
 
 # later stages, which build on the stage rules above
 -include mk/backend.mk
+ifeq ($(GRADE),1200)
+.PHONY: gds
+gds: $(BUILD)/final/$(DESIGN).gds
+else
 -include mk/eco.mk
+endif
 -include mk/views.mk
+
+# the 1,200 MHz grade's targets from the top: make signoff-1200 is make GRADE=1200 signoff, and so on
+GRADE_TARGETS = place gds views check-views check-model signoff signoff-run picture-final ci-flow check-early \
+  check-floorplan check-utilization check-slvt check-bank-depth
+.PHONY: $(addsuffix -1200,$(GRADE_TARGETS))
+$(addsuffix -1200,$(GRADE_TARGETS)):
+	@$(MAKE) --no-print-directory GRADE=1200 $(patsubst %-1200,%,$@)

@@ -1,3 +1,4 @@
+# written by scripts/write_constraints from signoff/redondo_ppe_1200.limits.toml and constraints/templates/func.sdc
 # core clock
 create_clock -name core_clk -period 833 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]

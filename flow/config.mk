@@ -76,3 +76,26 @@ export GROUND_NET = VSS
 # placement
 export PLACE_DENSITY = 0.64
 export PLACE_SEED = 1
+
+# Speed grade. 1062 is release 1.1 at 1,062.5 MHz: release 1.0 laid out from its own RTL, then the
+# functional ECO of the current RTL (mk/eco.mk). 1200 is the 1,200 MHz grade: the grade's RTL laid out
+# anew with the grade's constraints, in its own build folder, on release 1.1's outline and with the pins
+# of release 1.1's abstract. Every stage script is the same for both.
+GRADE ?= 1062
+ifeq ($(filter $(GRADE),1062 1200),)
+$(error GRADE is 1062 or 1200, not $(GRADE))
+endif
+DESIGN_JSON = design.json
+FINAL_STAGE = eco_final
+LAYOUT_PICTURE = runs/layout.png
+export PIN_LEF =
+ifeq ($(GRADE),1200)
+DESIGN_JSON = design_$(GRADE).json
+FINAL_STAGE = final
+LAYOUT_PICTURE = runs/layout_$(GRADE).png
+BUILD = build/$(DESIGN)_$(GRADE)
+SIGNOFF_CONFIG = signoff/$(DESIGN)_$(GRADE).toml
+export SDC_FUNC = constraints/$(DESIGN)_$(GRADE)_func.sdc
+export SDC_SHIFT = constraints/$(DESIGN)_$(GRADE)_shift.sdc
+export PIN_LEF = views/$(DESIGN).lef
+endif

@@ -26,6 +26,47 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# A grade that keeps another layout's abstract takes its signal pins, rectangle for rectangle, from that
+# abstract (PIN_LEF), so that its ports, pins and pin order stay those of the other layout whatever its
+# netlist. The abstract's origin is the die's.
+proc copy_pins {lef} {
+  global block tech dbu
+  set text [open $lef]
+  set name ""
+  set copied 0
+  while {[gets $text line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set rects {}
+      set supply 0
+    } elseif {$name eq ""} {
+      continue
+    } elseif {[regexp {USE (POWER|GROUND)} $line]} {
+      set supply 1
+    } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
+    } elseif {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      lappend rects [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$line eq "  END $name"} {
+      if {!$supply} {
+        if {[llength $rects] != 1} {
+          error "pin $name of $lef is not one rectangle"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+          error "pin $name of $lef is no port of this netlist"
+        }
+        lassign [lindex $rects 0] layer x1 y1 x2 y2
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap um [list $x1 $y1 $x2 $y2] {expr {round($um * $dbu)}}]
+        $bpin setPlacementStatus FIRM
+        incr copied
+      }
+      set name ""
+    }
+  }
+  close $text
+  puts "pins copied from $lef: $copied"
+}
+
 # The context buses are spread over the core height in bit order from south to north, so that the parser
 # and the next stage abut in a fixed order.
 proc spread_pins {names edge layer from to} {
@@ -49,23 +90,34 @@ proc bus {name width} {
   }
   return $names
 }
-spread_pins [concat in_valid in_start [bus in_data 256]] west [lindex $horizontal 0] $core_bottom $core_top
-spread_pins [concat out_valid out_start [bus out_data 256]] east [lindex $horizontal 0] $core_bottom $core_top
 
-# timestamp over the ingress, where its registers stand
-spread_pins [bus ts_value 32] north [lindex $vertical 0] $core_left [expr {$core_left + $::env(INGRESS_WIDTH)}]
+# The block's own pins: context buses west and east, timestamp north, the rest south.
+proc place_own_pins {} {
+  global die_width core_left core_bottom core_top horizontal vertical
+  spread_pins [concat in_valid in_start [bus in_data 256]] west [lindex $horizontal 0] $core_bottom $core_top
+  spread_pins [concat out_valid out_start [bus out_data 256]] east [lindex $horizontal 0] $core_bottom $core_top
 
-# clock root at the south middle, on the top signal layer
-place_pin -pin_name core_clk -layer [lindex $vertical end] -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+  # timestamp over the ingress, where its registers stand
+  spread_pins [bus ts_value 32] north [lindex $vertical 0] $core_left [expr {$core_left + $::env(INGRESS_WIDTH)}]
 
-# register ring, resets and scan on the south edge, the ring in the west half
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region bottom:0-[expr {$middle - 2}] \
-  -pin_names [concat ring_clk ring_rst_n ring_in_valid ring_out_valid [bus ring_in_data 32] [bus ring_out_data 32]]
-set_io_pin_constraint -region bottom:[expr {$middle - 12}]-[expr {$middle + 12}] -pin_names core_rst_n
-set_io_pin_constraint -region bottom:[expr {$middle + 2}]-$die_width \
-  -pin_names [concat scan_en scan_mode [bus scan_in 9] [bus scan_out 9]]
-place_pins -hor_layers $horizontal -ver_layers $vertical
+  # clock root at the south middle, on the top signal layer
+  place_pin -pin_name core_clk -layer [lindex $vertical end] -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+  # register ring, resets and scan on the south edge, the ring in the west half
+  set middle [expr {$die_width / 2}]
+  set_io_pin_constraint -region bottom:0-[expr {$middle - 2}] \
+    -pin_names [concat ring_clk ring_rst_n ring_in_valid ring_out_valid [bus ring_in_data 32] [bus ring_out_data 32]]
+  set_io_pin_constraint -region bottom:[expr {$middle - 12}]-[expr {$middle + 12}] -pin_names core_rst_n
+  set_io_pin_constraint -region bottom:[expr {$middle + 2}]-$die_width \
+    -pin_names [concat scan_en scan_mode [bus scan_in 9] [bus scan_out 9]]
+  place_pins -hor_layers $horizontal -ver_layers $vertical
+}
+
+if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
+  copy_pins $::env(PIN_LEF)
+} else {
+  place_own_pins
+}
 
 # every port placed
 set violations {}

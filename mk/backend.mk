@@ -70,5 +70,5 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
 	  > $(BUILD)/gds/log 2>&1 || { tail -20 $(BUILD)/gds/log; exit 1; }
 
 # scan chain flush on the final netlist
-scan-flush: $(BUILD)/eco_final/eco_final.odb $(BUILD)/stitch/stitch.odb
-	tests/scan/flush.sh $(BUILD)/eco_final/eco_final.v $(BUILD)/stitch/reports/scan_chains.rpt $(BUILD)/scan_flush
+scan-flush: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/stitch/stitch.odb
+	tests/scan/flush.sh $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).v $(BUILD)/stitch/reports/scan_chains.rpt $(BUILD)/scan_flush

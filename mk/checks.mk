@@ -1,5 +1,5 @@
 BUILD ?= build/$(DESIGN)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff_checks
 SIGNOFF_JOBS ?= $(THREADS)
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v

@@ -1,7 +1,7 @@
 include tools/views.mk
 
-FINAL = $(BUILD)/eco_final
-FINAL_DB = $(FINAL)/eco_final
+FINAL = $(BUILD)/$(FINAL_STAGE)
+FINAL_DB = $(FINAL)/$(FINAL_STAGE)
 VIEWS = $(BUILD)/views
 
 # Corners of the views, those that sign-off judges. The kit's TT libraries give the typical corner,
@@ -101,6 +101,11 @@ check_settings = CHECK_PART=$(1) $(if $(filter abstract,$(1)),,CHECK_LIB_FILES='
 check-views: $(VIEW_FILES)
 	@rm -rf $(VIEWS_CHECK); mkdir -p $(VIEWS_CHECK)
 	@cmp -s $(VIEWS)/$(DESIGN).gds $(FINAL)/$(DESIGN).gds || { echo "check-views: the GDS is not the final one"; exit 1; }
+	@$(if $(PIN_LEF),cmp -s $(VIEWS)/$(DESIGN).lef $(PIN_LEF) \
+	  || { echo "check-views: the LEF differs from the kept abstract $(PIN_LEF)"; exit 1; }; \
+	  cmp -s <(tail -n +2 $(VIEWS)/$(DESIGN).pins) <(tail -n +2 $(basename $(PIN_LEF)).pins) \
+	  || { echo "check-views: the pin order differs from the kept one $(basename $(PIN_LEF)).pins"; exit 1; }; \
+	  echo "check-views: LEF and pin order are those of $(PIN_LEF) and $(basename $(PIN_LEF)).pins")
 	@fail=0; \
 	$(foreach part,$(CHECK_PARTS),\
 	  $(call check_settings,$(part)) VIEWS=$(VIEWS) REPORTS=$(VIEWS_CHECK) FINAL_DEF=$(FINAL_DB).def \
@@ -218,6 +223,17 @@ SIGNOFF_STEPS ?= views signoff-run check-views check-model check-utilization che
   check-floorplan-final scan-flush
 SIGNOFF_RTL_STEPS ?= check-xprop
 
+# The 1,200 MHz grade's sign-off compares its abstract with release 1.1's final DEF, which is built first.
+ifeq ($(GRADE),1200)
+SIGNOFF_LAYOUTS = release-1.1 gds
+else
+SIGNOFF_LAYOUTS = gds
+endif
+
+.PHONY: release-1.1
+release-1.1:
+	@$(MAKE) --no-print-directory GRADE=1062 gds
+
 signoff:
 	@passed=0; failed=0; failures=" "; \
 	step() { \
@@ -225,7 +241,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures$$1 "; fi; \
 	}; \
-	step gds; \
+	for name in $(SIGNOFF_LAYOUTS); do step $$name; done; \
 	for name in $(SIGNOFF_STEPS); do \
 	  case $$name in check-views|check-model) needs="gds views" ;; *) needs=gds ;; esac; \
 	  missing=""; \

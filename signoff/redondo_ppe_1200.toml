@@ -1,13 +1,23 @@
 include = "signoff/redondo_ppe_1200.limits.toml"
 design = "design_1200.json"
 
-# The 1,200 MHz grade. Its bench runs at the grade's period from design_1200.json. The layout files below
-# are the grade's own build folder, which its closure has not made yet, so every check past the bench
-# fails on a missing file until then.
-[files]
+# The 1,200 MHz grade. Its bench runs at the grade's period from design_1200.json. The layout files are the
+# grade's own build folder; -D synth=... -D def=... -D gds=... times another layout against the grade's
+# limits and constraints, as the baseline on release 1.1's layout does (runs/r11_grade_1200.rst).
+[vars]
 synth = "build/redondo_ppe_1200/synth/redondo_ppe.v"
 def = "build/redondo_ppe_1200/final/final.def"
 gds = "build/redondo_ppe_1200/final/redondo_ppe.gds"
+
+[files]
+synth = "$synth"
+def = "$def"
+gds = "$gds"
+
+# the abstract of release 1.1, whose final DEF the grade's make target builds first
+[frozen]
+start = "build/redondo_ppe/eco_final/eco_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # modes
 [[mode]]
@@ -195,3 +205,20 @@ sources.VSS = [
   ["M9", 245.660, 104.4], ["M9", 245.660, 108.0], ["M9", 245.660, 111.6], ["M9", 245.660, 115.2], ["M9", 251.060, 100.8], ["M9", 251.060, 104.4],
   ["M9", 251.060, 108.0], ["M9", 251.060, 111.6], ["M9", 251.060, 115.2],
 ]
+
+# hand-off views as committed against those just built by make views-1200
+[[rebuilt]]
+committed = "views/redondo_ppe_1200/redondo_ppe.lef"
+built = "build/redondo_ppe_1200/views/redondo_ppe.lef"
+
+[[rebuilt]]
+committed = "views/redondo_ppe_1200/redondo_ppe_*.lib"
+built = "build/redondo_ppe_1200/views/redondo_ppe_*.lib"
+
+[[rebuilt]]
+committed = "views/redondo_ppe_1200/redondo_ppe_*.sdc"
+built = "build/redondo_ppe_1200/views/redondo_ppe_*.sdc"
+
+[[rebuilt]]
+committed = "views/redondo_ppe_1200/redondo_ppe.pins"
+built = "build/redondo_ppe_1200/views/redondo_ppe.pins"

@@ -77,6 +77,18 @@ expect fail "port y is in tests/cases/eco_layout.v and not in" eco_diff $cases/e
 expect fail "no endpoint differs" eco_diff $cases/eco_new_unchanged.v
 rm -rf "$eco_out"
 
+# constraints written from the limits
+limits_out=$(mktemp -d)
+sed -f $cases/limits_east_budget.sed signoff/redondo_ppe_1200.limits.toml > $limits_out/redondo_ppe_1200.limits.toml
+expect pass "constraints/redondo_ppe_func.sdc is what" scripts/write_constraints signoff/redondo_ppe.limits.toml --check
+expect pass "constraints/redondo_ppe_1200_func.sdc is what" scripts/write_constraints signoff/redondo_ppe_1200.limits.toml --check
+expect fail 'core_outside -max 500 .context_outputs' scripts/write_constraints $limits_out/redondo_ppe_1200.limits.toml --check
+rm -rf "$limits_out"
+
+# path classes of a timing table
+expect pass "prepare, cycle 3" scripts/path_classes $cases/path_classes_good.tsv
+expect fail "1 missing endpoints match no class" scripts/path_classes $cases/path_classes_unknown.tsv
+
 rm -f "$log"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
