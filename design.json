@@ -10,7 +10,7 @@
     "rtl/ppe_ingress.sv",
     "rtl/ppe_table.sv",
     "rtl/ppe_refill.sv",
-    "rtl/ppe_engine.sv",
+    "release/1.1/ppe_engine.sv",
     "rtl/ppe_delay_line.sv",
     "rtl/ppe_egress.sv",
     "rtl/ppe_control.sv",

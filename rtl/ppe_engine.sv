@@ -164,7 +164,10 @@ module ppe_engine
   assign length_wide = SUM_W'({context_length, {LEVEL_FRACTION{1'b0}}});
   assign committed_less_length_next = MARGIN_W'(context_committed) - MARGIN_W'(context_length);
   assign excess_less_length_next = MARGIN_W'(context_excess) - MARGIN_W'(context_length);
-  assign burst_less_length_next = (MARGIN_W+1)'(context_committed) + (MARGIN_W+1)'(context_excess) - (MARGIN_W+1)'(context_length);
+
+  // The sign of committed plus excess less length is taken in cycle 4 from the cycle 3 difference. The
+  // context registers hold until the next dispatch, and yellow_full is read in cycle 10 only.
+  assign burst_less_length_next = {committed_less_length[MARGIN_W-1], committed_less_length} + (MARGIN_W+1)'(context_excess);
 
   ppe_clock_gate u_prepare_gate (
     .clk         (clk),
@@ -176,7 +179,12 @@ module ppe_engine
   always_ff @(posedge prepare_clk) begin
     committed_less_length <= committed_less_length_next;
     excess_less_length <= excess_less_length_next;
-    yellow_full <= ~burst_less_length_next[MARGIN_W];
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[4]) begin
+      yellow_full <= ~burst_less_length_next[MARGIN_W];
+    end
   end
 
   // bank data

@@ -32,7 +32,7 @@ the class's worst path, from the same table.
 =============================================  ====  ========  ========  ============  ===========  ===========
 class                                          miss  worst ps  TNS ps    within 50 ps  launch ps    capture ps
 =============================================  ====  ========  ========  ============  ===========  ===========
-prepare, cycle 3 (context to thresholds)       14    -67.7     -580      33            335.1        333.0
+prepare, cycles 3 and 4 (burst thresholds)     14    -67.7     -580      33            335.1        333.0
 policer update, cycle 10                       234   -50.7     -6,907    65            333.3        336.7
 counter update, cycles 8 and 9                 39    -40.1     -584      155           349.0        336.0
 refill, cycle 9 (products to refill)           185   -39.6     -2,398    105           331.3        329.3

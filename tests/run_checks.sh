@@ -86,7 +86,7 @@ expect fail 'core_outside -max 500 .context_outputs' scripts/write_constraints $
 rm -rf "$limits_out"
 
 # path classes of a timing table
-expect pass "prepare, cycle 3" scripts/path_classes $cases/path_classes_good.tsv
+expect pass "prepare, cycles 3 and 4" scripts/path_classes $cases/path_classes_good.tsv
 expect fail "1 missing endpoints match no class" scripts/path_classes $cases/path_classes_unknown.tsv
 
 rm -f "$log"
