@@ -11,9 +11,11 @@ specification before the RTL was changed, which drove ring resets released at
 every word position of frames with and without idle cycles, long runs of
 frames, commands taken just before the reset and releases while the core's
 acknowledge was high, through a chain of three nodes.
-Rows S1 and S2 come from the review of the plan for the 1,200 MHz grade
-(``core_clk`` at 0.833 ns), and concern the testbench and the ring handshake at
-its clock ratio of 12.
+Rows S1 to S5 come from the review of the plan for the 1,200 MHz grade
+(``core_clk`` at 0.833 ns). S1 and S2 concern the testbench and the ring
+handshake at its clock ratio of 12, and S3 to S5 its timing. Rows S6 and S7
+come from a review of the grade's one RTL change, by a reviewer with no part
+in it, before the change was built.
 The bench runs named in the last column are those of the specification,
 section Verification. A model run is named as ``make model`` runs it, and a
 negative run is one that must fail on its named property.
@@ -370,3 +372,66 @@ negative run is one that must fail on its named property.
        ring_back_to_back_no_initialization, negative runs
        ring_initialization_10_acknowledge_limit and
        ring_no_initialization_acknowledge_limit
+   * - S3
+     - medium
+     - The plan read release 1.1's worst path as a clock skew of the cycle 10
+       policer update. On release 1.1's layout at 0.833 ns (run 20) the worst
+       path is the cycle 3 add of committed burst, excess burst and length,
+       -67.7 ps, and 495 endpoints miss by 10.67 ns in all, most of them in
+       the policer update (234) and the refill (199). The launch clock of the
+       worst path is 55.6 ps late after derate and 38.5 ps after reconvergence
+       credit, while the two registers' arrivals differ by 2 ps without
+       derate, so the rest is the 5% derate on the unshared tree.
+     - Levers ranked from the classes of run 20. The grade is synthesized and
+       repaired against its own period with the threshold share that the
+       limits allow (run 21: every class met, +20.9 ps), and ``yellow_full``
+       is taken in cycle 4 from the cycle 3 difference (run 22: the class at
+       +65.9 ps, the layout at +25.6 ps). The tree needed no change. The class
+       ends at +65.9 ps in run 23, with ``excess_less_length`` as its worst
+       end.
+     - sign-off slack, runs 20 to 23; ``scripts/path_classes``
+       (runs/r11_grade_1200.rst)
+   * - S4
+     - medium
+     - Port budgets scaled with the period would leave the chip 58 ps short
+       on the timestamp and 53 ps on the east output in the same slot, so the
+       limits keep 425, 470 and 515 ps, and the time inside the block shrinks
+       to 380, 335 and 290 ps.
+     - Met with the registers at the pins. In run 23 the worst west input
+       has +102.7 ps, the worst east output +97.5 ps and the worst timestamp
+       input +25.6 ps at SS, the last being the worst path of the grade. On
+       release 1.1's layout they were +118.2, +63.7 and +33.9 ps (run 20).
+     - sign-off slack, input and output items, run 23
+   * - S5
+     - low
+     - Sign-off holds the port registers within 5% of the period of the mean
+       register clock arrival, 41.65 ps at 0.833 ns, against 40.3 ps measured
+       on release 1.1's layout.
+     - Met without a change to the tree. The tree of the grade's layout puts
+       the port registers at most 30.0 ps from the mean at SS, 18.7 ps at TT
+       and 14.8 ps at FF (run 23), against 40.3, 30.4 and 24.7 ps on release
+       1.1's layout (run 20).
+     - sign-off clocks, port_skew items, runs 20 and 23
+   * - S6
+     - medium
+     - Taking ``yellow_full`` in cycle 4 changes the engine's schedule. The
+       sum must equal the cycle 3 add for every burst and length, its
+       operands must hold from dispatch until cycle 4, and it must be written
+       before cycle 10 reads it in the normal and the forwarded schedule.
+     - No difference at the ports found. The two 21-bit sums are equal (the
+       cycle 3 difference fits 20 bits signed and is sign-extended, proved
+       with a SAT check of both expressions), the context registers hold until
+       the engine's next dispatch, no earlier than its cycle 11, and forwarding
+       moves only the refill. A capture in cycle 3 and a dropped sign
+       extension each fail the policer, random and workload runs.
+     - bench runs policer, random and workload; faults
+       ``yellow_full_in_cycle_3`` and ``yellow_full_unsigned`` of the grade's
+       configuration
+   * - S7
+     - low
+     - The enable of ``yellow_full`` held high, or moved to any cycle from 5
+       to 9, changes nothing at the ports, because both operands hold until
+       the next dispatch. No test can catch such a mutant.
+     - None needed. The register is read in cycle 10 only. A mutant of that
+       kind is a survivor with this reason.
+     - reasoning; the default mutant draw of run 23 holds none

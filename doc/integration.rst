@@ -8,8 +8,50 @@ base, the register ring and its clock, and the scan controls. The port list
 and the behaviour at the ports are in the interface specification.
 
 The figures below come from the final layout of release 1.0 unless release
-1.1 is named. The run that made each is named with it, and the run table of
+1.1 or the 1,200 MHz grade is named. The run that made each is named with it, and the run table of
 the project's runs gives the commit.
+
+The 1,200 MHz grade
+-------------------
+
+Release 2.0 is the block's 1,200 MHz grade, ``core_clk`` at 0.833 ns. It drops
+into release 1.1's place, and the following are the same in both grades:
+
+* the abstract (``views/redondo_ppe_1200/redondo_ppe.lef`` equals
+  ``views/redondo_ppe.lef`` byte for byte), ports, pins and pin order, and the
+  outline of 254.88 x 127.44 um
+* the cycle behaviour at the ports: the first beat out 12 cycles after the first
+  beat in, one context every two cycles, and the same results for the same
+  inputs
+* the register ring, its 10 ns clock, its commands and its reset behaviour
+  (release 1.1's)
+* the port budgets of 425, 470 and 515 ps and the ring and scan budgets of 4 ns
+* the scan chains, their ports and the shift mode at 10 ns
+
+What differs is in the grade's own views under ``views/redondo_ppe_1200/``:
+
+=============================================  =====================  =====================
+Figure, SS unless named (run 23, run 14)       1,200 MHz              1,062.5 MHz
+=============================================  =====================  =====================
+``core_clk`` insertion in the model            329 to 337 ps          351 to 362 ps
+``core_clk`` clock to output                   434 to 643 ps          474 to 664 ps
+``core_clk`` hold requirement at the inputs    152 to 202 ps          180 to 230 ps
+``ring_clk`` hold requirement                  -27 to 48 ps           -20 to 43 ps
+port registers from the mean clock arrival     30.0 ps                40.3 ps
+power at the workload, TT                      230.1 mW               203.3 mW
+leakage, TT                                    2.92 mW                2.89 mW
+static drop, VDD and VSS                       2.42% and 1.97%        2.15% and 1.75%
+macro power assumed for the drop               3.4 and 1.7 mW         3.0 and 1.5 mW
+=============================================  =====================  =====================
+
+The timing models, parasitics and constraints of the grade are written as for
+release 1.1, one corner per session. ``make views-1200`` builds them into
+``build/redondo_ppe_1200/views/``, ``make check-views-1200`` reads them back and
+compares the LEF and pin order with release 1.1's, and ``make check-model-1200``
+compares each model with flat timing (2.7, 2.7 and 2.8 ps at SS, TT and FF).
+The chip must take the timing views of the grade that it runs: release 1.1's
+models close at 941 ps, and the grade's constraints hold every one-cycle bound
+at 833 ps.
 
 Release 1.1
 -----------

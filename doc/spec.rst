@@ -95,6 +95,9 @@ Cycle    Stage
          (context n goes to engine n mod ``ENGINES``), address registers at the
          banks loaded
 3        banks sample the read address
+3, 4     policer thresholds from the dispatched length and profile: committed
+         and excess burst less the length in cycle 3, the sign of committed
+         plus excess burst less the length in cycle 4
 4        return registers at the cluster
 5        crossbar mux register
 6        wire register
@@ -418,7 +421,7 @@ The policer's only loop-carried value is the bucket level, through one add,
 one clamp and the color compare in cycle 10. These are not built in series.
 Level plus refill, the same less ``L``, ``C`` and ``C - L`` are formed side by
 side, the thresholds ``-E`` and zero are compared against them with operands
-prepared at dispatch, and one select picks the new level and the color.
+prepared in cycles 3 and 4, and one select picks the new level and the color.
 
 The refill is exact only while the time since the last update is below 2^32
 ticks. A flow idle for ``k * 2^32 + d`` ticks (``k >= 1``, ``d < 2^31``)
@@ -836,34 +839,37 @@ the same run gave 6.16%.
 Timing budgets
 --------------
 
-The core cycle is 941 ps. Setup uncertainty takes 28 ps and leaves 913 ps. Cell
-and net delays carry a 5% late derate, and about 870 ps of delay before
+The core cycle is 941 ps in the 1,062.5 MHz grade and 833 ps in the 1,200 MHz
+grade. Setup uncertainty takes 28 ps and leaves 913 or 805 ps. Cell and net
+delays carry a 5% late derate, and about 870 or 767 ps of delay before
 derating therefore fits a cycle. The macros have a typical view only and take a
 10% derate. Macro figures below rest on that typical-only model and are
-estimates.
+estimates. The port budgets are the same in both grades, because the block
+keeps its place in the chip and the east channel and the north timestamp route
+are wire, so the time inside the block shrinks by the whole 108 ps.
 
-===============================  ===========================================
-Path                             Budget
-===============================  ===========================================
-bank read, clock to output       218 ps typical, 240 ps derated
-bank setup and hold              50 ps each, 55 ps derated
-bank output to return register   913 - 240 = 673 ps for wire and setup
-token hop, compute               one cycle, token-in to token-out register
-token hop, wire                  one cycle, up to about 45 um
-crossbar to engine               two register stages for up to about 200 um
-west inputs                      941 - 425 - 28 = 488 ps, registered at the
-                                 pins
-east outputs                     941 - 470 - 28 = 443 ps, less 30 ps of
-                                 port-register skew, 413 ps for the flop's
-                                 clock to output and the wire into 20 fF
-timestamp                        941 - 515 - 28 = 398 ps, registered under the
-                                 north pins and piped to the ingress
-ring ports                       10,000 - 4,000 - 28 = 5,972 ps
-===============================  ===========================================
+===============================  ===========================  ===========================
+Path                             1,062.5 MHz                  1,200 MHz
+===============================  ===========================  ===========================
+bank read, clock to output       218 ps typical, 240 derated  the same
+bank setup and hold              50 ps each, 55 derated       the same
+bank output to return register   913 - 240 = 673 ps           805 - 240 = 565 ps
+token hop, compute               one cycle                    one cycle
+token hop, wire                  one cycle, about 45 um       one cycle, about 45 um
+crossbar to engine               two register stages          two register stages
+west inputs                      941 - 425 - 28 = 488 ps      833 - 425 - 28 = 380 ps
+east outputs                     941 - 470 - 28 = 443 ps      833 - 470 - 28 = 335 ps
+timestamp                        941 - 515 - 28 = 398 ps      833 - 515 - 28 = 290 ps
+ring ports                       10,000 - 4,000 - 28 ps       the same
+port registers, 5% of period     47 ps from the mean arrival  41.65 ps from the mean
+===============================  ===========================  ===========================
 
 Port budgets count from the mean clock arrival at the registers, so the
-insertion delay cancels. The east outputs come straight from registers next to
-their pins, with a mid-drive flop for the 20 fF load.
+insertion delay cancels. West inputs are registered at the pins, and the
+timestamp under the north pins, from where it is piped to the ingress. The east
+outputs come straight from registers next to their pins, with a mid-drive flop
+for the 20 fF load, and their time covers the flop's clock to output, the wire
+and the port-register skew.
 
 The policer update in cycle 10 and the refill in cycles 8 and 9 are the
 longest engine paths. In series at SS on RVT the update would be about 24 gate
@@ -912,9 +918,11 @@ new run of the flow, so that the placement, clock tree, pins and timing that
 were signed off stay as they are.
 
 The release 1.0 database is rebuilt from committed files by running the flow on
-the release's RTL. That RTL differs from the current RTL in
-``ppe_ring_node.sv`` alone, and the release copy in ``release/1.0`` takes its
-place in the flow's file list. The flow repeats exactly at a fixed thread
+the release's RTL. That RTL differs from release 1.1's in ``ppe_ring_node.sv``
+alone, and the release copy in ``release/1.0`` takes its place in the flow's
+file list. Release 1.1's RTL in turn differs from the current RTL in
+``ppe_engine.sv`` alone, whose release copy in ``release/1.1`` is named by
+``design.json``. The flow repeats exactly at a fixed thread
 count (a clean clone of release 1.0 rebuilt a byte-identical final DEF), so
 the rebuilt database is the signed-off one. Keeping the 1.0 netlist as a
 generated file would save only the synthesis step, since the layout must be
@@ -925,7 +933,7 @@ alone.
 ==============  ===============================  =====================================
 Stage           Script                           Result
 ==============  ===============================  =====================================
-``eco_synth``   ``tools/synth.tcl``              current RTL synthesized as for 1.0
+``eco_synth``   ``tools/synth.tcl``              1.1 RTL synthesized as for 1.0
 ``eco_diff``    ``scripts/eco_diff``             changed endpoints and the patch
 ``eco_patch``   ``flow/eco_patch.tcl``           patch applied, placed and routed
 ``eco_final``   ``flow/finish.tcl``              fill, checks, netlist, DEF, SPEF
@@ -961,6 +969,32 @@ back under their own names, and the stage fails if any cell of release 1.0 has
 moved. The nets whose pins changed lose their wires and are routed again by
 incremental global and detailed routing, and the rest of the wiring is kept.
 ``eco_final`` fills the remaining gaps and runs the checks of release 1.0.
+
+The 1,200 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the 1,200 MHz grade. It is laid out anew from the current RTL by
+the same stage scripts, run with ``GRADE=1200``, in ``build/redondo_ppe_1200``
+and against the grade's constraints and sign-off configuration. A functional ECO
+would not serve, because every engine path is resynthesized for the shorter
+period. The outline, regions, macro rules, power grid and clock tree settings
+are those of release 1.1. The pins stage copies the 638 signal pins rectangle
+for rectangle from release 1.1's committed abstract, so the grade's abstract and
+pin order equal release 1.1's whatever its netlist, and sign-off's ``frozen``
+check compares ports, pins, pin order and outline with release 1.1's final DEF.
+
+The current RTL differs from release 1.1's in one place. The sign of committed
+plus excess burst less the length, ``yellow_full``, is taken in cycle 4 from
+the cycle 3 difference ``C - L`` and ``E``, where release 1.1 adds all three in
+cycle 3. The context registers hold from dispatch until the engine's next
+dispatch, which comes no earlier than its cycle 11, and the value is read only
+in cycle 10, so the ports see no change. The two 21-bit sums are equal for every
+burst and length.
+
+Both grades' constraints are written by ``scripts/write_constraints`` from
+their limits and the templates in ``constraints/templates``, so they differ only
+in what the limits give: the period and the one-cycle bounds that follow from
+it.
 
 Verification
 ------------
@@ -1167,6 +1201,10 @@ judged on the frozen RTL, the default draw and seeds 11 and 23, with the case
 that now catches it or the reason that no port can observe it. With the cases
 below, the draws of seeds 11 and 23 catch 30 of 30 mutants, and 17 and 18 of
 20 in control logic.
+On the current RTL of the 1,200 MHz grade the default draw leaves the same five
+survivors, 8, 15, 27, 107 and 110 (run 23). Its yellow threshold register may
+be enabled in any cycle from 4 to 9 without a change at the ports, so a mutant
+of that enable would survive too (design review S7).
 
 .. list-table::
    :header-rows: 1

@@ -78,7 +78,7 @@ export PLACE_DENSITY = 0.64
 export PLACE_SEED = 1
 
 # Speed grade. 1062 is release 1.1 at 1,062.5 MHz: release 1.0 laid out from its own RTL, then the
-# functional ECO of the current RTL (mk/eco.mk). 1200 is the 1,200 MHz grade: the grade's RTL laid out
+# functional ECO of release 1.1's RTL (mk/eco.mk). 1200 is the 1,200 MHz grade: the current RTL laid out
 # anew with the grade's constraints, in its own build folder, on release 1.1's outline and with the pins
 # of release 1.1's abstract. Every stage script is the same for both.
 GRADE ?= 1062

@@ -46,11 +46,13 @@ check-bank-depth: $(SYNTH_NETLIST)
 test-checks:
 	tests/run_checks.sh
 
-# Every step runs and is counted. Steps that read the flow's outputs are counted as failed, not run,
-# when the flow fails, so that no stage is tried twice.
+# Every step runs and is counted. Steps that read a flow's outputs are counted as failed, not run,
+# when that flow fails, so that no stage is tried twice. The second flow is the 1,200 MHz grade's.
 CI_STEPS = test-checks check-function check-design-1200
 CI_FLOW = ci-flow
 CI_FLOW_STEPS = equivalence check-early check-floorplan check-utilization check-slvt check-bank-depth
+CI_GRADE_FLOW = ci-flow-1200
+CI_GRADE_STEPS = check-early-1200 check-floorplan-1200 check-utilization-1200 check-slvt-1200 check-bank-depth-1200
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -60,11 +62,13 @@ ci:
 	  else failed=$$((failed + 1)); failures="$$failures $$1"; return 1; fi; \
 	}; \
 	for name in $(CI_STEPS); do step $$name; done; \
-	if step $(CI_FLOW); then \
-	  for name in $(CI_FLOW_STEPS); do step $$name; done; \
-	else \
-	  for name in $(CI_FLOW_STEPS); do echo "== $$name not run, the flow failed"; failed=$$((failed + 1)); failures="$$failures $$name"; done; \
-	fi; \
+	for flow in "$(CI_FLOW)|$(CI_FLOW_STEPS)" "$(CI_GRADE_FLOW)|$(CI_GRADE_STEPS)"; do \
+	  if step $${flow%%|*}; then \
+	    for name in $${flow#*|}; do step $$name; done; \
+	  else \
+	    for name in $${flow#*|}; do echo "== $$name not run, the flow failed"; failed=$$((failed + 1)); failures="$$failures $$name"; done; \
+	  fi; \
+	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

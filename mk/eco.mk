@@ -13,7 +13,7 @@ eco-patch: $(BUILD)/eco_patch/eco_patch.odb
 eco-final: $(BUILD)/eco_final/eco_final.odb
 gds-1.0: $(BUILD)/final/$(DESIGN).gds
 
-# synthesis of the current RTL, as for release 1.0
+# synthesis of release 1.1's RTL, as for release 1.0
 $(eval $(call stamp,eco_synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(LIBRARY_SETTINGS) SYNTH_DONT_USE RTL_FILES SYNTH_VERSION))
 $(BUILD)/eco_synth/$(DESIGN).v: $(BUILD)/eco_synth/inputs.sha256
 	@rm -rf $(@D)/stages; echo "eco_synth: running"

@@ -68,3 +68,102 @@ on regular threshold. The classes therefore set the order of the levers:
 synthesis and repair against the grade's period with the threshold share that
 the limits allow, then the cycle 3 add moved to a later stage inside the
 schedule, then the clock.
+
+Attempts
+--------
+
+Attempt 1 laid out release 1.1's RTL with the grade's flow (run 21, at six
+threads). Synthesis against 833 ps restructured the long adds, took 16.6% of
+the cells to LVT and 9.5% to SLVT (against 7.7% and 7.4% for release 1.1),
+and the tree came out about 25 ps shorter, because the same settings now
+balance a netlist with fewer late branches. Every class met at sign-off, the
+prepare class at +50.4 ps and the whole layout at +20.9 ps, limited by the
+timestamp input.
+
+Attempt 2 moved the prepare class's add a stage on. ``yellow_full`` is now the
+sign of the cycle 3 difference ``C - L`` plus ``E``, registered in cycle 4 by
+a plain enable flop, and still read only in cycle 10. A reviewer with no part
+in the change checked it against the specification before it was built
+(design review S6). Run 22 laid the grade's RTL out with the grade's flow at
+eight threads. The prepare class rose to +65.9 ps, the near misses within
+50 ps fell from 104 to 53, and hold at FF rose from +6.9 to +8.9 ps. The
+clock lever, balancing the gated engine branches, was not needed, since no
+class misses and the port registers stand 30.0 ps from the mean.
+
+============================================  ========  ========  ========
+class, worst slack at SS in ps                run 20    run 21    run 22
+============================================  ========  ========  ========
+prepare, cycles 3 and 4 (burst thresholds)    -67.7     +50.4     +65.9
+policer update, cycle 10                      -50.7     +36.3     +45.3
+counter update, cycles 8 and 9                -40.1     +59.0     +54.0
+refill, cycle 9 (products to refill)          -39.6     +27.8     +44.8
+refill, cycle 8 (elapsed to products)         -23.2     +39.9     +39.2
+status counters                               -22.6     +71.9     +66.5
+engine, other                                 -8.9      +71.7     +82.4
+bank requests from the ingress                -7.5      +56.1     +75.1
+ports                                         +33.9     +20.9     +25.6
+endpoints missing                             495       0         0
+total negative slack in ns                    -10.67    0         0
+hold at FF                                    +5.6      +6.9      +8.9
+============================================  ========  ========  ========
+
+A first trial, before the grade variable existed, ran the flow with the
+grade's constraints on the release 1.0 file list and is not counted. It gave
++42.1 ps at SS, within the spread of the runs above.
+
+Final figures
+-------------
+
+Run 23 was a whole ``signoff run signoff/redondo_ppe_1200.toml -j 12`` on
+commit b517f0d. Every check passed but ``record``, which found no row of the
+grade in ``runs/signoff.csv`` yet (not applicable: antenna, levels):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 311 s
+   PASS  frozen       4 of 4 items passed, 314 s
+   PASS  ir           2 of 2 items passed, 1097 s
+   PASS  mutants      2 of 2 items passed, 1136 s
+   PASS  faults       8 of 8 items passed, 376 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for redondo_ppe_1200: run once with --record, and commit it
+   figures: ... power_mw=230.09 period_ns=0.833 setup_slack_ns=0.025633 hold_slack_ns=0.008866 ...
+
+====================================  ===============================  ===============================
+figure                                1,200 MHz (run 23)               1,062.5 MHz (release 1.1, run 19)
+====================================  ===============================  ===============================
+setup, func                           +25.6 SS, +120.3 TT, +171.3 FF   +40.3 SS
+setup, shift                          +604.8 SS                        +721 SS
+hold                                  +21.6 SS, +8.9 FF                +24.0 SS, +5.6 FF
+west input, east output, timestamp    +102.7, +97.5, +25.6 at SS       (at 0.941 ns)
+port registers from the mean arrival  30.0 ps SS (at most 41.65)       40.3 ps SS (at most 47.05)
+static drop                           VDD 2.42%, VSS 1.97%             VDD 2.15%, VSS 1.75%
+power at the workload, TT             230.1 mW, leakage 2.92 mW        203.3 mW, leakage 2.89 mW
+SLVT share                            11.6% synthesized, 8.5% final    8.3% synthesized, 5.4% final
+cells                                 51,005 synthesized, 66,526       50,341 synthesized, 65,003
+                                      placed                           placed
+utilization after routing             50.7%                            50.2%
+frozen against release 1.1            0 changes in ports, pins, pin    n/a
+                                      order and outline
+coverage, mutants                     99.0% / 98.7%, 27/30 and 18/20   99.0% / 98.7%, 27/30 and 18/20
+====================================  ===============================  ===============================
+
+Drop and power use the macro power of the grade's limits (3.4 and 1.7 mW), and
+the register files' share is an estimate, as in release 1.1. Utilization is
+cells and macros over the core, taps and fill left out, by
+``scripts/check_utilization`` on each final DEF. The leakage share is 1.3% of
+the total in both grades at TT.
+
+``make check-views-1200`` read every view back with no violation and found the
+LEF equal to release 1.1's byte for byte and the pin order equal but for the
+generator's line. ``make check-model-1200`` found the timing models within
+2.7, 2.7 and 2.8 ps of flat timing at SS, TT and FF.
+
+The same five mutants of the default draw survive as on release 1.1's RTL
+(8, 15, 27, 107 and 110, each with its reason in the specification, Surviving
+mutants). The faults ``yellow_full_in_cycle_3`` and ``yellow_full_unsigned``
+were added to the grade's configuration after run 23 started and are judged
+from the next run on. What was not checked: the register files' own layout
+and timing (typical-only views, black boxes in DRC and LVS), current density
+(the kit states no limit) and the draws of seeds 11 and 23 on the grade's
+RTL.

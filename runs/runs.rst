@@ -5,42 +5,51 @@ Each row is one run of the flow or of sign-off on the whole design. Slack is at 
 and the fast corner for hold, in ps. Area is the standard-cell area in um2, as synthesized for runs 1 and 2. The records beside this file give
 the causes and fixes.
 
-=====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
-run    content                      stage       WNS       TNS   hold    overflow  DRC    area     record
-=====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
-1      ``ENGINES`` = 8, commit      synthesis   n/a       n/a   n/a     n/a       n/a    6,755    r01
+=====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
+run    content                      stage       WNS       TNS       hold    overflow  DRC    area     record
+=====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
+1      ``ENGINES`` = 8, commit      synthesis   n/a       n/a       n/a     n/a       n/a    6,755    r01
        0400691
-2      ``ENGINES`` = 10, commit     placement   +3.1      0     n/a     2         n/a    8,052    r01, r02
-       b30ceeb                                                          tracks
-3      first back end, stacked      routed      +28.4     0     +7.7    0         271    10,360   r03
+2      ``ENGINES`` = 10, commit     placement   +3.1      0         n/a     2         n/a    8,052    r01, r02
+       b30ceeb                                                              tracks
+3      first back end, stacked      routed      +28.4     0         +7.7    0         271    10,360   r03
        grid vias
-4      M7 straps, commit d129b23    sign-off    +31.0     0     +6.8    0         0      10,400   r04
-5      denser grid, commit 3e1fc74  sign-off    +40.3     0     +5.6    0         0      10,389   r05
-6      clean clone, commit affd451  sign-off    +40.3     0     +5.6    0         0      10,389   r05
-7      views, limits run, new       sign-off    +40.3     0     +5.6    0         0      10,389   r06, r07
+4      M7 straps, commit d129b23    sign-off    +31.0     0         +6.8    0         0      10,400   r04
+5      denser grid, commit 3e1fc74  sign-off    +40.3     0         +5.6    0         0      10,389   r05
+6      clean clone, commit affd451  sign-off    +40.3     0         +5.6    0         0      10,389   r05
+7      views, limits run, new       sign-off    +40.3     0         +5.6    0         0      10,389   r06, r07
        cases, commit 20ea568
-8      release candidate, commit    sign-off    +40.3     0     +5.6    0         0      10,389   r08
+8      release candidate, commit    sign-off    +40.3     0         +5.6    0         0      10,389   r08
        1d78c06, ``--release``
-9      clean clone, commit 1d78c06  sign-off    +40.3     0     +5.6    0         0      10,389   r08
-10     release 1.0, commit          sign-off    +40.3     0     +5.6    0         0      10,389   r08
+9      clean clone, commit 1d78c06  sign-off    +40.3     0         +5.6    0         0      10,389   r08
+10     release 1.0, commit          sign-off    +40.3     0         +5.6    0         0      10,389   r08
        6aff44e, ``--release``
-11     clean clone, commit 6aff44e  sign-off    +40.3     0     +5.6    0         0      10,389   r08
-12     functional ECO of R16,       ECO checks  +40.3     0     +5.6    0         0      10,389   r09
+11     clean clone, commit 6aff44e  sign-off    +40.3     0         +5.6    0         0      10,389   r08
+12     functional ECO of R16,       ECO checks  +40.3     0         +5.6    0         0      10,389   r09
        commit 089bbb4
-13     release 1.1 views and bench  sign-off    +40.3     0     +5.6    0         0      10,389   r09
+13     release 1.1 views and bench  sign-off    +40.3     0         +5.6    0         0      10,389   r09
        run, commit c1a8f9e
-14     release 1.1, commit          sign-off    +40.3     0     +5.6    0         0      10,389   r09
+14     release 1.1, commit          sign-off    +40.3     0         +5.6    0         0      10,389   r09
        81c0820, ``--release``
-15     clean clone, commit 81c0820  sign-off    +40.3     0     +5.6    0         0      10,389   r09
-16     1,200 MHz grade, bench of    bench       n/a       n/a   n/a     n/a       n/a    n/a      r10
+15     clean clone, commit 81c0820  sign-off    +40.3     0         +5.6    0         0      10,389   r09
+16     1,200 MHz grade, bench of    bench       n/a       n/a       n/a     n/a       n/a    n/a      r10
        release 1.1, commit 5fd7f2b
-17     bench at any ratio, release  function    n/a       n/a   n/a     n/a       n/a    n/a      r10
+17     bench at any ratio, release  function    n/a       n/a       n/a     n/a       n/a    n/a      r10
        1.1, commit 7acbe09
-18     bench at any ratio, 1,200    bench       n/a       n/a   n/a     n/a       n/a    n/a      r10
+18     bench at any ratio, 1,200    bench       n/a       n/a       n/a     n/a       n/a    n/a      r10
        MHz grade, commit 7acbe09
-19     release 1.1 with the new     sign-off    +40.3     0     +5.6    0         0      10,389   r10
+19     release 1.1 with the new     sign-off    +40.3     0         +5.6    0         0      10,389   r10
        bench, commit 7371306
-=====  ===========================  ==========  ========  ====  ======  ========  =====  =======  ============
+20     release 1.1 layout,          slack,      -67.7     -10,665   +5.6    n/a       n/a    10,389   r11
+       1,200 MHz grade, commit      clocks
+       28e97a3
+21     1,200 MHz grade, release     slack       +20.9     0         +6.9    0         0      n/a      r11
+       1.1 RTL, six threads
+22     1,200 MHz grade, cycle 4     slack       +25.6     0         +8.9    0         0      10,533   r11
+       threshold
+23     1,200 MHz grade, commit      sign-off    +25.6     0         +8.9    0         0      10,533   r11
+       b517f0d
+=====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
 clean checkout. Run 7 judged the same layout as runs 5 and 6 with the frozen outline in the limits, the
@@ -59,3 +68,8 @@ grade's configuration on the release 1.1 bench and failed the clear_phase run at
 design, bench, gatesim, coverage, mutants and faults checks of release 1.1 with the changed bench on the
 release 1.1 netlists, and run 18 the design and bench checks of the 1,200 MHz grade, both passing. Run 19,
 a whole run of release 1.1 with the new bench and the six new faults, ended in SIGNOFF PASS.
+
+Runs 20 to 23 concern the 1,200 MHz grade at 0.833 ns. Run 20 timed release 1.1's layout against the
+grade's configuration, the baseline of its closure. Runs 21 and 22 are the grade's own layouts without and
+with the cycle 4 threshold, judged by sign-off's slack check alone. Run 23, a whole run on the layout of run
+22, passed every check but ``record``, which had no row of the grade yet.

@@ -108,6 +108,15 @@ fails = "bench:run/test=ring_reset"
 patch = "tests/faults/ring_wait_not_ended_by_idle.patch"
 fails = "bench:run/test=ring_reset"
 
+# yellow threshold of the grade's engine, taken in cycle 4, each caught by the policer run
+[[fault]]
+patch = "tests/faults/yellow_full_in_cycle_3.patch"
+fails = "bench:run/test=policer"
+
+[[fault]]
+patch = "tests/faults/yellow_full_unsigned.patch"
+fails = "bench:run/test=policer"
+
 # Feed points lie on the M9 supply straps under the chip's bumps. Each rail's bumps stand on a 43.2 um grid in
 # staggered rows 43.2 um apart, and each 16 um pad feeds every strap of its net under it at five points along
 # its height. The lists below are written by scripts/bump_sources from the release 1.1 final DEF,

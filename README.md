@@ -3,16 +3,54 @@
 redondo-ppe is the stateful flow-update stage of one 200G port of an 800G SmartNIC packet pipeline. For every
 context it hashes the 128-bit flow key to one of 1,024 flows, updates that flow's packet and byte counters and
 its policer, and writes the new counts and the policer color into the first beat. Contexts leave in order, each
-after exactly 12 cycles, at up to one context every two cycles (531 million contexts per second at 1.0625 GHz).
+after exactly 12 cycles, at up to one context every two cycles. It comes in two speed grades with the same
+ports, pins, outline and cycle behaviour: 531 million contexts per second at 1,062.5 MHz (release 1.1) and
+600 million at 1,200 MHz (release 2.0).
 Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
 order. The block is implemented flat in ASAP7 with 22 macros.
 
-![Routed layout, 254 x 127 um](runs/layout.png)
+![Routed layout of the 1,200 MHz grade, 254 x 127 um](runs/layout_1200.png)
 
-The routed layout above is drawn by `make picture-final` from the final DEF of release 1.1. West to east:
+The routed layout above is drawn by `make picture-final-1200` from the final DEF of the 1,200 MHz grade, and
+[runs/layout.png](runs/layout.png) by `make picture-final` from release 1.1's. Both have the same regions, west to east:
 ingress, counter table banks, engine ring, policer table banks, delay line and egress.
 
 ## Status
+
+### Release 2.0, 1,200 MHz
+
+The 1,200 MHz grade, `redondo_ppe_1200`, runs `core_clk` at 0.833 ns with release 1.1's ports, pins, pin
+order, outline, port budgets and cycle behaviour. It is laid out anew by the same stage scripts with
+`GRADE=1200`, from the current RTL, which differs from release 1.1's in one register: the yellow threshold
+of the policer is taken in cycle 4 from a cycle 3 difference (design review S6). The grade's constraints are
+written from its locked limits by `scripts/write_constraints`, and its pins are copied from release 1.1's
+abstract. [runs/r11_grade_1200.rst](runs/r11_grade_1200.rst) gives the baseline on release 1.1's layout,
+each attempt and the final figures. The figures below come from run 23, a whole sign-off run on the grade's
+layout that passed every check but `record`, which had no row of the grade yet.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, every mode | 0 ps or more | +25.6 ps func, +604.8 ps shift | sign-off `slack`, run 23 |
+| hold at SS and FF | 0 ps or more | +21.6 ps at SS, +8.9 ps at FF | sign-off `slack`, run 23 |
+| port budgets 425, 470 and 515 ps | met | +102.7 ps west, +97.5 ps east, +25.6 ps timestamp | sign-off `slack`, run 23 |
+| port registers from the mean clock arrival | at most 41.65 ps | 30.0 ps at SS | sign-off `clocks`, run 23 |
+| SLVT share of cells | at most 35% | 11.6% synthesized, 8.5% final | `scripts/check_slvt`, `make signoff-1200` |
+| static drop per rail, macros at 3.4 and 1.7 mW | at most 3% | VDD 2.42%, VSS 1.97% (estimate) | sign-off `ir`, run 23 |
+| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, `make signoff-1200` |
+| first beat out after first beat in | 12 cycles, equal | 12 in every run, spread 0 | bench figures, sign-off `goals`, run 23 |
+| throughput | 500 contexts per 1,000 cycles | 500 | bench `contexts_per_kcycle`, run 23 |
+| abstract against release 1.1 | ports, pins, pin order, outline equal | 0 changes; LEF equal byte for byte | sign-off `frozen`, run 23; `make check-views-1200` |
+| bench on RTL and both netlists | every run passes | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 23 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 23 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 23 |
+| equivalence, faults | equal, every fault caught | equal; 8 of 8 | sign-off `equiv`, `faults`, run 23 |
+| Liberty model against flat timing | within 5 ps | 2.7 ps at SS, 2.7 at TT, 2.8 at FF | `make check-model-1200` |
+
+Power at the workload is 230.1 mW at TT against release 1.1's 203.3 mW at 1,062.5 MHz, of which 2.92 mW is
+leakage (1.3%, against 2.89 mW). Utilization after routing is 50.7% (cells and macros over the core, by
+`scripts/check_utilization` on the final DEF), against 50.2% for release 1.1 measured the same way.
+
+### Release 1.1, 1,062.5 MHz
 
 Release 1.1 is commit 81c0820. It carries one functional change, the ring node's wait for an idle cycle
 after its ring reset (design review R16), into the routed layout of release 1.0 by a functional ECO: eight
@@ -29,23 +67,20 @@ by `make signoff` (run 11, [runs/r08_release.rst](runs/r08_release.rst)). In thi
 builds its layout from its own ring node, kept in `release/1.0/`, and the 1.1 stages start from that
 database. `git checkout 6aff44e && make signoff` rebuilds and signs off release 1.0 as released.
 
-A second grade, `redondo_ppe_1200`, is planned with `core_clk` at 0.833 ns (1,200 MHz) and the function,
-ports, pins, outline and port budgets of release 1.1. Its limits are locked in
-`signoff/redondo_ppe_1200.limits.toml`. Its configuration, `signoff/redondo_ppe_1200.toml`, names
-`design_1200.json` and the grade's constraints, and runs the bench at 0.833 ns, where all twelve runs pass
-(run 18). The bench places the two clocks' phases at any ratio, and the ring handshake holds at the grade's
-ratio of 12 ([runs/r10_clock_ratio.rst](runs/r10_clock_ratio.rst)). A whole run of release 1.1 with this bench
-ended in SIGNOFF PASS (run 19). The grade has no layout yet, so its
-configuration fails every check past the bench on a missing file.
+Since release 2.0 the RTL of release 1.1 differs from the current RTL in `ppe_engine.sv`, kept in
+`release/1.1/` and named by `design.json`, so `make signoff` in this checkout still rebuilds release 1.0,
+applies the ECO and signs off release 1.1 with the same final DEF, and `git checkout 81c0820 && make signoff`
+does the same as released.
 
 The block has 22 macros and 13,894 flops in nine scan chains, in a die of 254.88 x 127.44 um (32,482 um2),
 with `ENGINES` = 10. Its cells are counted three ways. The synthesis report and sign-off's `synth_cells`
 count every standard cell of a synthesized netlist, macros aside. Sign-off's `logic_cells` counts the same
 netlist without its buffers and ties, and `placed_cells` counts every cell of the final layout, taps, fill
 and the repair buffers of the back end included. For the netlist that release 1.0 was laid out from these
-are 50,660, 50,560 and 64,999 (run 7). Release 1.1 is judged against the current RTL synthesized again,
+are 50,660, 50,560 and 64,999 (run 7). Release 1.1 is judged against its RTL synthesized again,
 which gives 50,341 and 50,284, and its layout holds 65,003 cells (run 14). Utilization is 45.94% at the
-floorplan and 50.8% after routing.
+floorplan and 50.2% after routing, by `scripts/check_utilization` on the final DEF (the 50.8% given
+before came from another count).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,10 +101,12 @@ floorplan and 50.8% after routing.
 | mutants, seeds 11 and 23 | the same | 30 of 30 each, 17 and 18 of 20 | `--only mutants --seed N`, [runs/r09_eco.rst](runs/r09_eco.rst) |
 | Liberty model against flat timing | within 5 ps | 3.6 ps at SS, 3.3 at TT, 3.2 at FF | `make check-model`, [runs/r09_eco.rst](runs/r09_eco.rst) |
 
+### Open items of both grades
+
 What stays open, each with its reason in the documents named:
 
 - Estimates. The register files have a typical-only timing view, no layout and an estimated power, so slack
-  through them, the power of 203 mW and the static drop are estimates, and DRC and LVS treat them as black
+  through them, the power of 203 and 230 mW and the static drop are estimates, and DRC and LVS treat them as black
   boxes. The static drop rests on an assumed bump map, which the chip must provide or replace by its own
   analysis ([integration notes](doc/integration.rst), Supply). Current density is not judged, because the kit
   states no limit.
@@ -82,6 +119,9 @@ What stays open, each with its reason in the documents named:
 - The timing models carry no exception with `-to` or `-through` and exist for `func` only, and the abstract
   needs an 8.64 um placement grid (integration notes, Timing model and Placement).
 - The pipeline model leaves out core reset and initialization (specification, Protocol models).
+- The 1,200 MHz grade's yellow threshold register may be enabled in any cycle from 4 to 9, or always, with
+  no change at the ports, so a mutant of its enable cannot be caught (design review S7). The draws of seeds
+  11 and 23 were not run on the grade's RTL.
 
 The one list of open items is `tb/pending`, which sign-off reads for both configurations; it holds no row.
 
@@ -111,12 +151,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the project's own check tests (the ECO difference script among them, on small netlists), the
-sign-off groups lock, design, bench, coverage and mutants on the current RTL, the design and bench groups of
-the 1,200 MHz grade, the release 1.0 flow through
-global placement with its constraint, macro and supply checks, the equivalence of that netlist with the
-release 1.0 RTL, `signoff run --early` on the synthesized netlist and the placed layout, and the floorplan,
-utilization, SLVT and bank-depth checks.
+It runs the project's own check tests (the ECO difference script and the constraints generator among
+them, on small inputs), the sign-off groups lock, design, bench, coverage and mutants of release 1.1, the
+lock, design and bench groups of the 1,200 MHz grade (the locked bench at 0.833 ns), the release 1.0 flow
+through global placement with its constraint, macro and supply checks, the equivalence of that netlist with
+the release 1.0 RTL, `signoff run --early` on the synthesized netlist and the placed layout, the floorplan,
+utilization, SLVT and bank-depth checks, and then the 1,200 MHz grade's flow through global placement with
+the same `--early` runs and checks.
 
 Other targets:
 
@@ -124,8 +165,12 @@ Other targets:
 |---|---|
 | `make place` | synthesis to detailed placement, one checkpoint per stage under `build/redondo_ppe/` |
 | `make gds-1.0` | release 1.0: scan stitching, clock trees, routing, routed repair, fill, final netlist, DEF and GDS |
-| `make gds` | release 1.1: release 1.0, then the current RTL synthesized again, the netlist difference, the patch placed and routed on the release 1.0 database, fill, final netlist, DEF and GDS under `eco_final/` |
+| `make gds` | release 1.1: release 1.0, then release 1.1's RTL synthesized again, the netlist difference, the patch placed and routed on the release 1.0 database, fill, final netlist, DEF and GDS under `eco_final/` |
 | `make signoff` | release 1.0 and the ECO from a clean checkout, the views, a whole `signoff run` and the project's own checks |
+| `make gds-1200` | the 1,200 MHz grade from its RTL to GDS under `build/redondo_ppe_1200/`, with release 1.1's pins |
+| `make signoff-1200` | release 1.1's layout (for the abstract comparison), the grade's layout and views, a whole `signoff run` of the grade and the project's own checks |
+| `make views-1200`, `make check-views-1200`, `make check-model-1200` | the grade's views, their read-back with the LEF and pin order compared to release 1.1's, and the model check |
+| `make GRADE=1200 TARGET` | any other target for the grade |
 | `make views` | hand-off views under `build/redondo_ppe/views/`: GDS, LEF, netlist, pin order, and Liberty, SPEF and plain SDC at SS, TT and FF |
 | `make check-views` | read every view back in a fresh session, each SDC view alone with the netlist, Liberty and SPEF of its corner |
 | `make check-model` | each corner's Liberty model against flat timing of the final layout, within 5 ps |
