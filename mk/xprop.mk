@@ -1,4 +1,4 @@
-XPROP_BUILD ?= build/xprop
+XPROP_BUILD ?= $(BUILD)/xprop
 XPROP_SEED ?= 1
 XPROP_BAD_CASE = tests/cases/xprop_no_reset.patch
 XPROP_BAD_FINDING = out_data unknown while out_valid is high
@@ -6,7 +6,7 @@ XPROP_BAD_FINDING = out_data unknown while out_valid is high
 .PHONY: check-xprop test-xprop-bad
 
 check-xprop:
-	tests/xprop/run.sh --seed $(XPROP_SEED) $(XPROP_BUILD)/rtl
+	tests/xprop/run.sh --seed $(XPROP_SEED) --design $(DESIGN_JSON) $(XPROP_BUILD)/rtl
 
 # The delay line without the reset of its row pointers must fail on unknown output data, and on nothing else.
 test-xprop-bad:

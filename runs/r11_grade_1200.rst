@@ -159,11 +159,15 @@ LEF equal to release 1.1's byte for byte and the pin order equal but for the
 generator's line. ``make check-model-1200`` found the timing models within
 2.7, 2.7 and 2.8 ps of flat timing at SS, TT and FF.
 
+Run 24, a whole run with ``--record`` on commit 872535b and the same layout,
+ended in SIGNOFF PASS with 31 checks passed (not applicable: antenna, levels,
+record), caught the ten faults of the configuration, the two of the cycle 4
+threshold among them, and wrote the grade's 19 figures to ``runs/signoff.csv``.
+It took 28 minutes at ``-j 10``, beside a CI run.
+
 The same five mutants of the default draw survive as on release 1.1's RTL
 (8, 15, 27, 107 and 110, each with its reason in the specification, Surviving
-mutants). The faults ``yellow_full_in_cycle_3`` and ``yellow_full_unsigned``
-were added to the grade's configuration after run 23 started and are judged
-from the next run on. What was not checked: the register files' own layout
+mutants). What was not checked: the register files' own layout
 and timing (typical-only views, black boxes in DRC and LVS), current density
 (the kit states no limit) and the draws of seeds 11 and 23 on the grade's
 RTL.

@@ -18,3 +18,22 @@ redondo_ppe,setup_slack_ns,0.040278
 redondo_ppe,synth_cells,50341
 redondo_ppe,timed_endpoints,59694
 redondo_ppe,wire_length_um,581026
+redondo_ppe_1200,bench_contexts_per_kcycle,500
+redondo_ppe_1200,bench_latency_longest,12
+redondo_ppe_1200,bench_latency_shortest,12
+redondo_ppe_1200,bench_sustained_end_ns,10623
+redondo_ppe_1200,bench_sustained_start_ns,629
+redondo_ppe_1200,cell_area_um2,10533.1
+redondo_ppe_1200,core_area_um2,30848.9
+redondo_ppe_1200,die_area_um2,32481.9
+redondo_ppe_1200,excepted_endpoints,588
+redondo_ppe_1200,exceptions,18
+redondo_ppe_1200,hold_slack_ns,0.008866
+redondo_ppe_1200,latency_spread,0
+redondo_ppe_1200,max_delays_ns,0.833
+redondo_ppe_1200,period_ns,0.833
+redondo_ppe_1200,power_mw,230.092
+redondo_ppe_1200,setup_slack_ns,0.025633
+redondo_ppe_1200,synth_cells,51005
+redondo_ppe_1200,timed_endpoints,59694
+redondo_ppe_1200,wire_length_um,593401

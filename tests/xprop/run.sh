@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: run.sh [--seed N] [--patch FILE] WORK_FOLDER
+# usage: run.sh [--seed N] [--patch FILE] [--design FILE.json] WORK_FOLDER
 # XPROP_SIMULATOR is the four-state simulator's command, with {list}, {top} and {seed} to be filled in.
 set -u
 cd "$(dirname "$0")/../.."
@@ -12,14 +12,16 @@ fail() {
 
 seed=1
 patch_file=""
+design=design.json
 while [ $# -gt 1 ]; do
   case $1 in
     --seed) seed=$2; shift 2 ;;
     --patch) patch_file=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     *) fail "unknown option $1" ;;
   esac
 done
-[ $# -eq 1 ] || fail "usage: run.sh [--seed N] [--patch FILE] WORK_FOLDER"
+[ $# -eq 1 ] || fail "usage: run.sh [--seed N] [--patch FILE] [--design FILE.json] WORK_FOLDER"
 work=$1
 
 [ -n "${XPROP_SIMULATOR:-}" ] || fail "XPROP_SIMULATOR is not set"
@@ -27,9 +29,9 @@ cells="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 [ -s "$cells" ] || fail "the kit's sequential cell models are not at $cells"
 grep -q "module ICGx1_ASAP7_75t_R\b" "$cells" || fail "$cells has no ICGx1_ASAP7_75t_R"
 
-# design files as design.json lists them, copied so that a patch never touches the checkout
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json could not be read"
+# design files as the design file lists them, copied so that a patch never touches the checkout
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design could not be read"
 rm -rf "$work"
 mkdir -p "$work/source"
 cp --parents $files models/fakeregfile_128x64.sv models/fakeregfile_32x46.sv tests/xprop/xprop_tb.sv "$work/source" \

@@ -25,25 +25,26 @@ order, outline, port budgets and cycle behaviour. It is laid out anew by the sam
 of the policer is taken in cycle 4 from a cycle 3 difference (design review S6). The grade's constraints are
 written from its locked limits by `scripts/write_constraints`, and its pins are copied from release 1.1's
 abstract. [runs/r11_grade_1200.rst](runs/r11_grade_1200.rst) gives the baseline on release 1.1's layout,
-each attempt and the final figures. The figures below come from run 23, a whole sign-off run on the grade's
-layout that passed every check but `record`, which had no row of the grade yet.
+each attempt and the final figures. The figures below come from run 24, a whole sign-off run on the grade's
+layout that ended in SIGNOFF PASS and wrote the grade's figures to [runs/signoff.csv](runs/signoff.csv)
+(excerpts in [runs/grade_1200/](runs/grade_1200/)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, every mode | 0 ps or more | +25.6 ps func, +604.8 ps shift | sign-off `slack`, run 23 |
-| hold at SS and FF | 0 ps or more | +21.6 ps at SS, +8.9 ps at FF | sign-off `slack`, run 23 |
-| port budgets 425, 470 and 515 ps | met | +102.7 ps west, +97.5 ps east, +25.6 ps timestamp | sign-off `slack`, run 23 |
-| port registers from the mean clock arrival | at most 41.65 ps | 30.0 ps at SS | sign-off `clocks`, run 23 |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +25.6 ps func, +604.8 ps shift | sign-off `slack`, run 24 |
+| hold at SS and FF | 0 ps or more | +21.6 ps at SS, +8.9 ps at FF | sign-off `slack`, run 24 |
+| port budgets 425, 470 and 515 ps | met | +102.7 ps west, +97.5 ps east, +25.6 ps timestamp | sign-off `slack`, run 24 |
+| port registers from the mean clock arrival | at most 41.65 ps | 30.0 ps at SS | sign-off `clocks`, run 24 |
 | SLVT share of cells | at most 35% | 11.6% synthesized, 8.5% final | `scripts/check_slvt`, `make signoff-1200` |
-| static drop per rail, macros at 3.4 and 1.7 mW | at most 3% | VDD 2.42%, VSS 1.97% (estimate) | sign-off `ir`, run 23 |
+| static drop per rail, macros at 3.4 and 1.7 mW | at most 3% | VDD 2.42%, VSS 1.97% (estimate) | sign-off `ir`, run 24 |
 | bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, `make signoff-1200` |
-| first beat out after first beat in | 12 cycles, equal | 12 in every run, spread 0 | bench figures, sign-off `goals`, run 23 |
-| throughput | 500 contexts per 1,000 cycles | 500 | bench `contexts_per_kcycle`, run 23 |
-| abstract against release 1.1 | ports, pins, pin order, outline equal | 0 changes; LEF equal byte for byte | sign-off `frozen`, run 23; `make check-views-1200` |
-| bench on RTL and both netlists | every run passes | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 23 |
-| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 23 |
-| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 23 |
-| equivalence, faults | equal, every fault caught | equal; 8 of 8 | sign-off `equiv`, `faults`, run 23 |
+| first beat out after first beat in | 12 cycles, equal | 12 in every run, spread 0 | bench figures, sign-off `goals`, run 24 |
+| throughput | 500 contexts per 1,000 cycles | 500 | bench `contexts_per_kcycle`, run 24 |
+| abstract against release 1.1 | ports, pins, pin order, outline equal | 0 changes; LEF equal byte for byte | sign-off `frozen`, run 24; `make check-views-1200` |
+| bench on RTL and both netlists | every run passes | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 24 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 24 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants`, run 24 |
+| equivalence, faults | equal, every fault caught | equal; 10 of 10 | sign-off `equiv`, `faults`, run 24 |
 | Liberty model against flat timing | within 5 ps | 2.7 ps at SS, 2.7 at TT, 2.8 at FF | `make check-model-1200` |
 
 Power at the workload is 230.1 mW at TT against release 1.1's 203.3 mW at 1,062.5 MHz, of which 2.92 mW is
