@@ -86,6 +86,9 @@ are those of release 1.0. For the chip the change is this:
   changed neighbourhood. The abstract and the pin order are unchanged, and
   the constraints views differ only in the comment that names the reference
   register.
+* Since release 2.0 both grades' constraints are written from their limits by
+  one generator, and release 1.1's constraints views carry one more comment
+  line that names it. No constraint changed.
 
 Hand-off views
 --------------

@@ -171,3 +171,30 @@ mutants). What was not checked: the register files' own layout
 and timing (typical-only views, black boxes in DRC and LVS), current density
 (the kit states no limit) and the draws of seeds 11 and 23 on the grade's
 RTL.
+
+Release 2.0
+-----------
+
+Commit 43ceae5 was the first candidate. ``signoff run signoff/redondo_ppe_1200.toml
+-j 12 --release`` on it (run 25) took 28 minutes:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 448 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS redondo_ppe_1200: 32 passed; not applicable: antenna, levels
+
+``runs/grade_1200/run25_release_verdict.txt`` is the whole printout.
+
+In a clean clone of 43ceae5 (run 26), ``make signoff-1200`` passed all 13 steps
+in 47.0 minutes with the same final DEFs of both grades as the working build,
+but ``make signoff`` of release 1.1 failed two checks of its sign-off run. Its
+constraints views had gained the generator's comment line, which ``rebuilt``
+found against the committed ones, and its byte-count fault patched
+``rtl/ppe_engine.sv``, which release 1.1 no longer reads, so the bench did not
+fail. Its scan flush also failed there, on a full disk, and passed when run
+again. Release 1.1's six constraints views were committed again (they differ
+only in that comment line), and its configuration now names
+``tests/faults/byte_count_39_bits_release_1_1.patch``, the same change in
+``release/1.1/ppe_engine.sv``. Nothing that the grade's sign-off reads
+changed.

@@ -51,6 +51,8 @@ run    content                      stage       WNS       TNS       hold    over
        b517f0d
 24     1,200 MHz grade, commit      sign-off    +25.6     0         +8.9    0         0      10,533   r11
        872535b, ``--record``
+25     release 2.0, commit          sign-off    +25.6     0         +8.9    0         0      10,533   r11
+       43ceae5, ``--release``
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -75,4 +77,5 @@ Runs 20 to 23 concern the 1,200 MHz grade at 0.833 ns. Run 20 timed release 1.1'
 grade's configuration, the baseline of its closure. Runs 21 and 22 are the grade's own layouts without and
 with the cycle 4 threshold, judged by sign-off's slack check alone. Run 23, a whole run on the layout of run
 22, passed every check but ``record``, which had no row of the grade yet. Run 24 on the same layout, with
-the grade's two new faults, ended in SIGNOFF PASS and wrote the grade's figures to ``signoff.csv``.
+the grade's two new faults, ended in SIGNOFF PASS and wrote the grade's figures to ``signoff.csv``. Run 25,
+the release run of release 2.0, ended in SIGNOFF PASS with nothing open.

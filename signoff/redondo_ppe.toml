@@ -70,9 +70,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional mode holds scan_en and scan_mode low"
 
-# byte count without its top bit
+# byte count without its top bit, in release 1.1's engine
 [[fault]]
-patch = "tests/faults/byte_count_39_bits.patch"
+patch = "tests/faults/byte_count_39_bits_release_1_1.patch"
 fails = "bench"
 
 # ring node of release 1.0, caught by the release cases of the ring_reset run

@@ -2,6 +2,7 @@
 
 set_units -time ps -capacitance fF
 
+# written by scripts/write_constraints from signoff/redondo_ppe.limits.toml and constraints/templates/func.sdc
 # core clock
 create_clock -name core_clk -period 941 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]

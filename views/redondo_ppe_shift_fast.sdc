@@ -2,6 +2,7 @@
 
 set_units -time ps -capacitance fF
 
+# written by scripts/write_constraints from signoff/redondo_ppe.limits.toml and constraints/templates/shift.sdc
 # both clocks at the tester rate
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]

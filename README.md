@@ -19,6 +19,9 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 
 ### Release 2.0, 1,200 MHz
 
+Release 2.0 is commit 43ceae5. `signoff run signoff/redondo_ppe_1200.toml --release` on it ended in
+SIGNOFF PASS with nothing open (run 25).
+
 The 1,200 MHz grade, `redondo_ppe_1200`, runs `core_clk` at 0.833 ns with release 1.1's ports, pins, pin
 order, outline, port budgets and cycle behaviour. It is laid out anew by the same stage scripts with
 `GRADE=1200`, from the current RTL, which differs from release 1.1's in one register: the yellow threshold
