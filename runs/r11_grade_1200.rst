@@ -198,3 +198,20 @@ only in that comment line), and its configuration now names
 ``tests/faults/byte_count_39_bits_release_1_1.patch``, the same change in
 ``release/1.1/ppe_engine.sv``. Nothing that the grade's sign-off reads
 changed.
+
+Release 2.0 is commit 3a8592e. Its release run (run 27) took 28 minutes:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 477 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS redondo_ppe_1200: 32 passed; not applicable: antenna, levels
+
+``--only faults`` of release 1.1's configuration on the same commit caught 8 of
+8 faults. In one clean clone of 3a8592e (run 28), ``make signoff-1200
+SIGNOFF_JOBS=12`` built release 1.1 and the grade and passed all 13 steps in
+49.8 minutes (sign-off PASS with 31 checks, lock not applicable in a clone;
+views read back, models within 2.7, 2.7 and 2.8 ps, starting utilization
+46.02%, SLVT 11.63% and 8.47%, bank depth 6 for all 16 banks, scan flush with no
+wrong bit, four-state check). ``make signoff SIGNOFF_JOBS=12`` then passed all 12 steps, release 1.1's sign-off PASS with 31 checks
+in 33.0 minutes. The final DEFs of the grade, of release 1.1 and of release 1.0 in the clone are byte for byte those of the working build (MD5 311813d4, dd8c6e7f and e9ec1af5). CI (.ci/run on a clean clone with an empty HOME) passed 16 of 16 on 3a8592e in 18.9 minutes.

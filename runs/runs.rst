@@ -51,8 +51,12 @@ run    content                      stage       WNS       TNS       hold    over
        b517f0d
 24     1,200 MHz grade, commit      sign-off    +25.6     0         +8.9    0         0      10,533   r11
        872535b, ``--record``
-25     release 2.0, commit          sign-off    +25.6     0         +8.9    0         0      10,533   r11
-       43ceae5, ``--release``
+25     first release candidate,     sign-off    +25.6     0         +8.9    0         0      10,533   r11
+       commit 43ceae5, ``--release``
+26     clean clone, commit 43ceae5  sign-off    +25.6     0         +8.9    0         0      10,533   r11
+27     release 2.0, commit          sign-off    +25.6     0         +8.9    0         0      10,533   r11
+       3a8592e, ``--release``
+28     clean clone, commit 3a8592e  sign-off    +25.6     0         +8.9    0         0      10,533   r11
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -78,4 +82,7 @@ grade's configuration, the baseline of its closure. Runs 21 and 22 are the grade
 with the cycle 4 threshold, judged by sign-off's slack check alone. Run 23, a whole run on the layout of run
 22, passed every check but ``record``, which had no row of the grade yet. Run 24 on the same layout, with
 the grade's two new faults, ended in SIGNOFF PASS and wrote the grade's figures to ``signoff.csv``. Run 25,
-the release run of release 2.0, ended in SIGNOFF PASS with nothing open.
+the release run of the first candidate, ended in SIGNOFF PASS with nothing open. In run 26, a clean clone of
+it, the grade's ``make signoff-1200`` passed, but release 1.1's ``make signoff`` failed two checks, which
+commit 3a8592e fixed without touching what the grade's sign-off reads. Run 27 is the release run of release
+2.0, and run 28 ran ``make signoff-1200`` and then ``make signoff`` in one clean clone of it.

@@ -19,8 +19,10 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 
 ### Release 2.0, 1,200 MHz
 
-Release 2.0 is commit 43ceae5. `signoff run signoff/redondo_ppe_1200.toml --release` on it ended in
-SIGNOFF PASS with nothing open (run 25).
+Release 2.0 is commit 3a8592e. `signoff run signoff/redondo_ppe_1200.toml --release` on it ended in
+SIGNOFF PASS with nothing open (run 27). From one clean clone of it, `make signoff-1200` built release 1.1
+and the grade and passed all its steps, and `make signoff` then signed off release 1.1, both with the final
+DEFs of the working build (run 28, 49.8 and 33.0 minutes).
 
 The 1,200 MHz grade, `redondo_ppe_1200`, runs `core_clk` at 0.833 ns with release 1.1's ports, pins, pin
 order, outline, port budgets and cycle behaviour. It is laid out anew by the same stage scripts with
