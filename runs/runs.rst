@@ -51,8 +51,8 @@ run    content                      stage       WNS       TNS       hold    over
        b517f0d
 24     1,200 MHz grade, commit      sign-off    +25.6     0         +8.9    0         0      10,533   r11
        872535b, ``--record``
-25     first release candidate,     sign-off    +25.6     0         +8.9    0         0      10,533   r11
-       commit 43ceae5, ``--release``
+25     first release candidate      sign-off    +25.6     0         +8.9    0         0      10,533   r11
+       43ceae5, ``--release``
 26     clean clone, commit 43ceae5  sign-off    +25.6     0         +8.9    0         0      10,533   r11
 27     release 2.0, commit          sign-off    +25.6     0         +8.9    0         0      10,533   r11
        3a8592e, ``--release``
