@@ -28,7 +28,7 @@ module fakeregfile_128x64 (
   end
 
   // Bench preload, simulation only and off unless +preload names a file of instance, row and word lines.
-  // The words land one edge after rows 0 to 127 have been written on consecutive edges, which only the
+  // The words land once rows 0 to 127 have been written on consecutive write edges, which only the
   // table initialization does, so that neither it nor the fill of a netlist simulation overwrites them.
   string preload_file;
   string instance_name;
@@ -82,15 +82,21 @@ module fakeregfile_128x64 (
   endtask
 
   always @(posedge wclk) begin
-    if (preload_armed) begin
-      if (rows_in_sequence == 128) begin
-        preload_armed = 0;
-        load_preload();
-      end else if (wen_in && waddr_in == 7'(rows_in_sequence)) begin
+    if (preload_armed && rows_in_sequence < 128) begin
+      if (wen_in && waddr_in == 7'(rows_in_sequence)) begin
         rows_in_sequence++;
       end else begin
         rows_in_sequence = (wen_in && waddr_in == '0) ? 1 : 0;
       end
+    end
+  end
+
+  // A gated write clock has no edge after the last initialization write until a context writes, so
+  // the words land on the falling edge that ends that write.
+  always @(negedge wclk) begin
+    if (preload_armed && rows_in_sequence == 128) begin
+      preload_armed = 0;
+      load_preload();
     end
   end
 
