@@ -5,17 +5,17 @@
     "rtl/ppe_sync.sv",
     "rtl/ppe_reset_sync.sv",
     "rtl/ppe_clock_gate.sv",
-    "rtl/ppe_bank.sv",
-    "rtl/ppe_line_ram.sv",
-    "rtl/ppe_ingress.sv",
-    "rtl/ppe_table.sv",
+    "release/1.1/ppe_bank.sv",
+    "release/1.1/ppe_line_ram.sv",
+    "release/1.1/ppe_ingress.sv",
+    "release/1.1/ppe_table.sv",
     "rtl/ppe_refill.sv",
     "release/1.1/ppe_engine.sv",
-    "rtl/ppe_delay_line.sv",
-    "rtl/ppe_egress.sv",
+    "release/1.1/ppe_delay_line.sv",
+    "release/1.1/ppe_egress.sv",
     "rtl/ppe_control.sv",
     "rtl/ppe_ring_node.sv",
-    "rtl/redondo_ppe.sv"
+    "release/1.1/redondo_ppe.sv"
   ],
   "inc": [],
   "clocks": [

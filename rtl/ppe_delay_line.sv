@@ -3,8 +3,10 @@ module ppe_delay_line #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               test_enable,
 
   // beats from the input register, first beat in cycle 1
+  input  logic               beat_valid,
   input  logic [255:0]       beat_data,
 
   // context of the first beat, cycle 2
@@ -15,6 +17,7 @@ module ppe_delay_line #(
   // first beat in cycle 11, second beat in cycle 12
   output logic [255:0]       line_data,
   output logic               line_first,
+  output logic               line_read,
   output logic [ENGINES-1:0] line_owner,
   output logic               line_metered
 );
@@ -42,9 +45,29 @@ module ppe_delay_line #(
   // beat and flags, with a wire stage on the way east
   logic [255:0]     carry_data;
   logic [WIDTH-1:0] write_word;
+  logic             carry_clk;
+  logic             word_clk;
+  logic             write_next;
 
-  always_ff @(posedge clk) begin
+  ppe_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (test_enable),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
     carry_data <= beat_data;
+  end
+
+  ppe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (write_next),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     write_word <= {{SPARE{1'b0}}, owner, context_metered, carry_data};
   end
 
@@ -75,10 +98,24 @@ module ppe_delay_line #(
 
   assign line_first = first_marker[8];
 
-  // read only the two beats of a context
+  // Only the two beats of a context are written and read. Both enables are registers, since they also
+  // open the macros' port gates.
+  logic write_enable;
   logic read_enable;
 
-  assign read_enable = first_marker[7] | first_marker[8];
+  assign write_next = context_valid | first_marker[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+      read_enable  <= 1'b0;
+    end else begin
+      write_enable <= write_next;
+      read_enable  <= first_marker[6] | first_marker[7];
+    end
+  end
+
+  assign line_read = read_enable;
 
   // macros, the bits above the owner are spare
   logic [WIDTH-1:0] read_word;
@@ -86,10 +123,11 @@ module ppe_delay_line #(
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
     ppe_line_ram u_line_ram (
       .clk          (clk),
+      .test_enable  (test_enable),
       .read_enable  (read_enable),
       .read_row     (read_row),
       .read_data    (read_word[ram*RAM_WIDTH +: RAM_WIDTH]),
-      .write_enable (1'b1),
+      .write_enable (write_enable),
       .write_row    (write_row),
       .write_data   (write_word[ram*RAM_WIDTH +: RAM_WIDTH])
     );

@@ -5,10 +5,12 @@ module ppe_egress
 ) (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              test_enable,
 
   // delay line, first beat in cycle 11
   input  logic [255:0]                      line_data,
   input  logic                              line_first,
+  input  logic                              line_read,
   input  logic [ENGINES-1:0]                line_owner,
   input  logic                              line_metered,
 
@@ -65,8 +67,23 @@ module ppe_egress
     end
   end
 
-  // the macros hold their output between contexts, so out_data needs no enable
+  // The macros hold their output between reads, so out_data loads only in the cycle after a read. That
+  // register has no reset, because a read on the edge that resets the delay line still changes the line.
+  logic line_fresh;
+  logic data_clk;
+
   always_ff @(posedge clk) begin
+    line_fresh <= line_read;
+  end
+
+  ppe_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (line_fresh),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (line_first) begin
       out_data <= first_data;
     end else begin

@@ -30,6 +30,7 @@ module ppe_ingress
   output logic [3:0]                  dispatch_history_valid,
   output logic [3:0][INDEX_W-1:0]     dispatch_history_index,
   output logic [3:0][TIME_W-1:0]      dispatch_history_time,
+  output logic                        beat_valid,
   output logic [255:0]                beat_data,
 
   // status counter pulses
@@ -77,7 +78,8 @@ module ppe_ingress
     in_data_q  <= in_data;
   end
 
-  assign beat_data = in_data_q;
+  assign beat_valid = in_valid_q;
+  assign beat_data  = in_data_q;
 
   // timestamp under the north pins, then one stage toward the ingress
   logic [TIME_W-1:0] time_north;

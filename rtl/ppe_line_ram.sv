@@ -1,5 +1,6 @@
 module ppe_line_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [4:0]  read_row,
   output logic [45:0] read_data,
@@ -8,12 +9,30 @@ module ppe_line_ram (
   input  logic [45:0] write_data
 );
 
+  // port gates, as in the table banks
+  logic read_clk;
+  logic write_clk;
+
+  ppe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  ppe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_32x46 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_row),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_row),
     .wdata_in  (write_data),

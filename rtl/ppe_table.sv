@@ -156,6 +156,7 @@ module ppe_table
 
     ppe_bank u_bank (
       .clk          (clk),
+      .test_enable  (test_enable),
       .read_enable  (read_enable[b]),
       .read_row     (read_row),
       .read_data    (bank_data[b]),

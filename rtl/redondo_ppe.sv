@@ -70,6 +70,7 @@ module redondo_ppe #(
   logic [3:0]              dispatch_history_valid;
   logic [3:0][INDEX_W-1:0] dispatch_history_index;
   logic [3:0][TIME_W-1:0]  dispatch_history_time;
+  logic                    beat_valid;
   logic [255:0]            beat_data;
   logic                    count_accepted;
   logic                    count_malformed;
@@ -101,6 +102,7 @@ module redondo_ppe #(
     .dispatch_history_valid  (dispatch_history_valid),
     .dispatch_history_index  (dispatch_history_index),
     .dispatch_history_time   (dispatch_history_time),
+    .beat_valid              (beat_valid),
     .beat_data               (beat_data),
     .count_accepted          (count_accepted),
     .count_malformed         (count_malformed),
@@ -222,6 +224,7 @@ module redondo_ppe #(
   // delay line and egress
   logic [255:0]       line_data;
   logic               line_first;
+  logic               line_read;
   logic [ENGINES-1:0] line_owner;
   logic               line_metered;
 
@@ -230,12 +233,15 @@ module redondo_ppe #(
   ) u_delay_line (
     .clk             (core_clk),
     .reset           (core_reset),
+    .test_enable     (scan_en),
+    .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .context_valid   (dispatch_valid),
     .context_metered (dispatch_metered),
     .context_engine  (dispatch_engine),
     .line_data       (line_data),
     .line_first      (line_first),
+    .line_read       (line_read),
     .line_owner      (line_owner),
     .line_metered    (line_metered)
   );
@@ -245,8 +251,10 @@ module redondo_ppe #(
   ) u_egress (
     .clk            (core_clk),
     .reset          (core_reset),
+    .test_enable    (scan_en),
     .line_data      (line_data),
     .line_first     (line_first),
+    .line_read      (line_read),
     .line_owner     (line_owner),
     .line_metered   (line_metered),
     .result_packets (result_packets),

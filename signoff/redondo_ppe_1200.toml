@@ -121,6 +121,32 @@ fails = "bench:run/test=policer"
 # staggered rows 43.2 um apart, and each 16 um pad feeds every strap of its net under it at five points along
 # its height. The lists below are written by scripts/bump_sources from the release 1.1 final DEF,
 # whose outline and supply grid the grade keeps.
+# macro port gates and the idle gates of the delay line and egress, one of each kind; run 31 saw
+# each fail 6 to 12 of the 12 runs
+[[fault]]
+patch = "tests/faults/bank_read_gate_shut_for_snapshot.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/bank_write_gate_shut_in_init.patch"
+fails = "bench:run/test=init"
+
+[[fault]]
+patch = "tests/faults/line_write_gate_drops_second_beat.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/line_read_gate_on_write_enable.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/carry_gate_on_context.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/data_gate_on_first_beat.patch"
+fails = "bench:run/test=workload"
+
 [power]
 mode = "func"
 sources.VDD = [
