@@ -208,18 +208,32 @@ and the egress reads them only there.
 A beat leaves the input register in cycle 1 and passes a wire register at the
 end of that cycle on its way east. The write register loads it with the flag
 and the owner at the end of cycle 2, and the macros write it at the end of
-cycle 3. The line is written in every cycle, valid or not, and both row
-pointers advance in every cycle, the read pointer seven rows behind the write
-pointer. A first beat is read at the end of cycle 10 and its second beat at the
-end of cycle 11, so the merge sees them in cycles 11 and 12. The read is
-enabled only for these two beats of a context, and the macros hold their
-outputs in between. Seven rows are well within the 32 of the smallest macro.
+cycle 3. Both row pointers advance in every cycle, the read pointer seven rows
+behind the write pointer. A first beat is read at the end of cycle 10 and its
+second beat at the end of cycle 11, so the merge sees them in cycles 11 and 12.
+Seven rows are well within the 32 of the smallest macro.
+
+Only the two beats of a context are written and read. The write enable is a
+register loaded with the dispatch of cycle 2 and with the first stage of the
+marker chain below, so it is high in cycles 3 and 4 of each context, and the
+read enable is a register loaded from the seventh and eighth stages, high in
+cycles 10 and 11. The macros hold their outputs between reads. A row that is
+not written keeps an older beat, which is never read, because a read always
+falls seven rows behind a write of the same context and the row pointers
+restart together at a core reset.
 
 The first-beat marker does not pass through the macros. It runs beside them in
 a chain of nine flops with reset, loaded with each dispatched context at the
-end of cycle 2. Its eighth and ninth stages enable the two reads, and its last
-stage marks the first beat for the egress in cycle 11. A core reset clears the
-chain, and every context in flight is dropped at once.
+end of cycle 2. Its last stage marks the first beat for the egress in cycle
+11. A core reset clears the chain and both enables, and every context in
+flight is dropped at once.
+
+The wire register loads only with a valid beat at the input register, and the
+write register only in the cycles before a write. The egress data register
+loads only in the cycle after a read, from a flop without reset that follows
+the read enable. A read on the edge that resets the delay line still changes
+the line, and that flop lets the register take it, as it did before it was
+gated.
 
 Engines
 -------
@@ -631,7 +645,34 @@ so no early or late branch is built for them.
 Clock gates are ``ppe_clock_gate`` cells (ICGx1_ASAP7_75t_R) with their test
 enable on ``scan_en``. They gate the wide registers that load only with a
 context or a command, such as the engines' dispatch, data and result registers
-and the profile table.
+and the profile table, and the delay line's wire and write registers and the
+egress data register.
+
+Each read port and each write port of every macro has a gate of its own in the
+macro's wrapper (``ppe_bank``, ``ppe_line_ram``). Its enable is the register
+that drives the port's enable pin, which stays connected, so the macro sees a
+clock edge exactly in the cycles in which its port is enabled. The register
+file views charge the same energy for every clock edge whether the port is
+enabled or not, so an ungated macro costs the same power at idle as at the full
+rate. Initialization writes every row with all bank write enables high, and the
+counter read and clear use the same ports, so they open the same gates. In
+scan shift every gate is transparent.
+
+A port gate is a node of the clock tree. Its enable is a full-cycle path from
+the enable register, and the tree must still put the macro clock pin near the
+mean arrival of the registers that launch its address and data and capture its
+output, so that the bank read stays six cycles for every bank and the macro
+inputs keep their hold. The clock-tree stage takes the gates off before the
+tree is built, as it does the ungated macro pins, and afterwards hangs each
+macro's two gates on one leaf buffer (BUFx8) beside the macro, driven from the
+net that feeds the nearest register leaf. The gates are resized to
+ICGx8DC_ASAP7_75t_R, which drives the 25 fF clock pin in 46 ps with a slew of
+36 ps at SS. The smallest gate, ICGx1, would take 147 ps there with a slew of
+249 ps, far over the 60 ps that the clock check allows. The gate's clock input is seven times the load of a buffer's, so
+the gates never hang on the tree's own nets, where they would slow the
+register leaves beside them. A buffer whose macro pin comes out more than
+10 ps after the registers' mean at the slow or the fast corner is moved up the
+tree a level, in up to four rounds.
 
 ``ring_clk`` enters in the west half of the south edge and clocks only the ring
 node, which sits at the south-west corner. In scan shift both clocks run at
@@ -996,6 +1037,36 @@ their limits and the templates in ``constraints/templates``, so they differ only
 in what the limits give: the period and the one-cycle bounds that follow from
 it.
 
+Release 2.1 of the grade gates the clock of every macro port and of the delay
+line's wide registers (see `Clocking`_ and `Delay line`_), with the same ports,
+pins, outline and cycle behaviour as release 2.0. The current RTL differs from
+release 2.0's in seven files: the two macro wrappers, the table (which passes
+``scan_en`` to its banks), the delay line, the egress, the ingress (which passes
+its registered ``in_valid`` to the delay line) and the top. Release 1.1 keeps
+its own copies of all seven, and of the engine, in ``release/1.1``. Release
+2.0 is rebuilt by checking out its commit, since its RTL is no longer in the
+checkout.
+
+==========================  ===========================  =====================
+Register or port            Clock gate enable            Loads or clocks when
+==========================  ===========================  =====================
+bank read port              bank's read enable register  the bank is read
+bank write port             bank's write enable          the bank is written or
+                            register                     initialized
+delay-line read port        read enable register         cycles 10 and 11
+delay-line write port       write enable register        cycles 3 and 4
+wire register (256 bits)    registered ``in_valid``      a beat is at the
+                                                         input register
+write register (265 bits)   dispatch or first marker     cycles 2 and 3
+                            stage
+egress data register        read enable, one cycle       cycles 11 and 12
+(256 bits)                  later
+==========================  ===========================  =====================
+
+The west input registers stay ungated. Their gate's enable would be
+``in_valid`` itself, a new path from the port to a gate, and at the full rate
+they load in almost every cycle anyway.
+
 Verification
 ------------
 
@@ -1131,8 +1202,9 @@ between the longest and the shortest over all runs.
    * - limits
      - Counter and policer entries are placed in the banks before traffic.
        With ``+preload`` the register-file models load the words of
-       ``tests/cases/limits_preload.txt`` once the table initialization has
-       written every row, and the reference model takes the same words. The
+       ``tests/cases/limits_preload.txt`` on the falling write clock edge
+       that ends the initialization write of the last row, which a gated write
+       port also passes, and the reference model takes the same words. The
        preloaded counters are read back over the ring. The counter cases wrap
        the packet count from 2^24 - 1, take the byte count to exactly 2^40
        with 65,535-byte frames, wrap both counts at once and carry into bits
@@ -1201,10 +1273,17 @@ judged on the frozen RTL, the default draw and seeds 11 and 23, with the case
 that now catches it or the reason that no port can observe it. With the cases
 below, the draws of seeds 11 and 23 catch 30 of 30 mutants, and 17 and 18 of
 20 in control logic.
-On the current RTL of the 1,200 MHz grade the default draw leaves the same five
-survivors, 8, 15, 27, 107 and 110 (run 23). Its yellow threshold register may
-be enabled in any cycle from 4 to 9 without a change at the ports, so a mutant
-of that enable would survive too (design review S7).
+On the RTL of release 2.0 the default draw left the same five survivors, 8,
+15, 27, 107 and 110 (run 23). Its yellow threshold register may be enabled in
+any cycle from 4 to 9 without a change at the ports, so a mutant of that
+enable would survive too (design review S7).
+
+The gates of release 2.1 shift the numbering. On its RTL the default draw
+catches 27 of 30 and 19 of 20 and leaves 8, 15, 27 and 108 (run 35), seed 11
+catches 29 of 30 and 18 of 20 and leaves 9, 104 and 108, and seed 23 catches 29
+of 30 and 18 of 20 and leaves 11, 99 and 102. All but two are the kinds
+already in the table, and the table names them under their new numbers. The
+two new ones hold a macro port gate open in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1228,25 +1307,31 @@ of that enable would survive too (design review S7).
        (engines 6 and 2)
      - Caught by the policer run's refill probes, whose frames take the
        whole refill, so that an error of a byte or more flips a color.
-   * - default 8
+   * - 2.1 seed 11 9, 2.1 seed 23 11
+     - Test enable of a macro port gate held high (write gate of delay-line
+       macro 4, read gate of policer bank 6)
+     - Not observable. The macro then sees every clock edge, as in release
+       2.0, but its enable pin still decides each read and write, so only its
+       power changes.
+   * - default 8, 2.1 default 8
      - Test enable of engine 0's policer token clock gate held high
      - Not observable. The token registers then load in every cycle instead
        of on arrival. The previous engine's token outputs do not change
        between the token's arrival and its passing on, because that engine
        takes no new context before the holder's context has updated, so
        every load repeats the word taken on arrival.
-   * - default 15, seed 11 106
+   * - default 15, seed 11 106, 2.1 default 15, 2.1 seed 11 108
      - Refill register loaded in every policed cycle, not only after the
        product (engines 5 and 1)
      - Not observable. The refill is read only in cycle 10, and the product
        registers in front of it hold from their load in cycle 4 or 8 until the
        engine's next context, so the refill in cycle 10 is the same.
-   * - default 27
+   * - default 27, 2.1 default 27
      - Bit 0 of the stored profile number inverted (engine 5)
      - Not observable. The profile number stored in a policer entry is never
        read, because the arriving context's profile supplies the update, and
        no command reads a policer entry.
-   * - default 107
+   * - default 107, 2.1 default 108
      - Snapshot read ignores a write that lands during the read
      - Not observable. The read then returns the word before a write of a
        context in the command's window, which the ordering rules allow.
@@ -1259,16 +1344,16 @@ of that enable would survive too (design review S7).
      - Not observable. A snapshot read cut by a core reset can raise its valid
        during initialization, when the control is idle and ignores it, and the
        result register is loaded again by every later read.
-   * - seed 11 102
+   * - seed 11 102, 2.1 seed 11 104
      - Bit 23 of the unmetered-context status counter stuck at 0
      - Not reached. Setting the bit needs 2^23 unmetered contexts, which
        arrive only during initialization, at most 64 for each core reset. No
        run within the bench's time reaches it.
-   * - seed 23 99
+   * - seed 23 99, 2.1 seed 23 99
      - Clear write index loaded in every cycle but the take
      - Not observable. The index comes from the command's fields, which hold
        from before the take until the clear's write has landed.
-   * - seed 23 102
+   * - seed 23 102, 2.1 seed 23 102
      - Command fields loaded in every cycle but the start
      - Not observable. The ring node changes the command fields only when it
        takes a new frame, which it refuses while ``busy`` is high, so the

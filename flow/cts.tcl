@@ -24,13 +24,26 @@ set reports $::env(REPORTS)
 # The register files are no sinks of the tree. Their clock pins are taken off before it is built and
 # hung on its leaves afterwards, because the builder would otherwise put all 22 on a macro branch of
 # their own, with an insertion delay far from that of the registers that they exchange data with.
+# A macro port behind a clock gate of its own keeps its pin on the gate, and the gate is taken off.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name $::env(MACRO_CLOCK_PINS) {
     set iterm [$inst findITerm $name]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend macro_pins [list $iterm [$iterm getNet]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_pins [list $iterm [$gate_clock getNet] $gate]
+      $gate_clock disconnect
+    } else {
+      lappend macro_pins [list $iterm $net ""]
       $iterm disconnect
     }
   }
@@ -76,11 +89,16 @@ foreach net [$block getNets] {
 # Each macro clock pin gets a leaf buffer of its own beside it, driven from the net that feeds the
 # nearest register leaf, so that it sits at the same depth of the tree as the registers. A macro clock
 # pin loads its buffer as much as about forty register clock pins, so the two pins of a macro are not
-# shared on one buffer.
+# shared on one buffer. A gated port's gate goes between a buffer and the pin instead, sized up to drive
+# the pin alone, and the two gates of a macro share one buffer. Hung on the tree itself, a gate's clock
+# input would load a leaf net seven times as much as a buffer, and slow the registers on it.
 set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 set hung {}
+set shared {}
+set created 0
 foreach entry $macro_pins {
-  lassign $entry iterm net
+  lassign $entry iterm net gate
   set name [$net getName]
   if {![dict exists $leaves $name]} {
     error "no register leaf of the tree on $name for [[$iterm getInst] getName]"
@@ -97,15 +115,32 @@ foreach entry $macro_pins {
       set best $distance
     }
   }
-  set index [llength $hung]
-  set buffer [odb::dbInst_create $block $macro_master macro_clock_buffer_$index]
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set leaf_net [odb::dbNet_create $block macro_clock_$index]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set macro [[$iterm getInst] getName]
+  if {$gate ne "" && [dict exists $shared $macro]} {
+    set buffer [dict get $shared $macro]
+    set leaf_net [[$buffer findITerm Y] getNet]
+  } else {
+    set buffer [odb::dbInst_create $block $macro_master macro_clock_buffer_$created]
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set leaf_net [odb::dbNet_create $block macro_clock_$created]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr created
+    if {$gate ne ""} {
+      dict set shared $macro $buffer
+    }
+  }
+  if {$gate ne ""} {
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $leaf_net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } else {
+    $iterm connect $leaf_net
+  }
   lappend hung [list $iterm $buffer [$nearest getName] [expr {double($best) / $dbu}]]
 }
 detailed_placement
@@ -141,13 +176,26 @@ proc mean_arrival {scene} {
 
 # A macro buffer that comes out later than the registers' mean is moved up the tree, a level a round.
 # The macro inputs need 50 ps of hold, so every picosecond of late macro clock costs hold buffers.
-set mean [mean_arrival func_slow]
-for {set round 1} {$round <= 2} {incr round} {
+foreach scene $::env(MACRO_CLOCK_SCENES) {
+  dict set means $scene [mean_arrival $scene]
+}
+set buffer_pins {}
+foreach entry $hung {
+  lassign $entry iterm buffer
+  dict lappend buffer_pins $buffer [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+for {set round 1} {$round <= $::env(MACRO_CLOCK_ROUNDS)} {incr round} {
   set raised 0
-  foreach entry $hung {
-    lassign $entry iterm buffer
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[arrival $pin func_slow] - $mean <= $::env(MACRO_CLOCK_LATE)} continue
+  dict for {buffer pins} $buffer_pins {
+    set late 0
+    foreach pin $pins {
+      foreach scene $::env(MACRO_CLOCK_SCENES) {
+        if {[arrival $pin $scene] - [dict get $means $scene] > $::env(MACRO_CLOCK_LATE)} {
+          set late 1
+        }
+      }
+    }
+    if {!$late} continue
     set input [$buffer findITerm A]
     set upper ""
     foreach driver [[$input getNet] getITerms] {

@@ -38,6 +38,27 @@ if {$::env(VIEW_MODE) eq ""} {
   write_spef $views/${design}_$corner.spef
   read_spef $views/${design}_$corner.spef
   write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+  # The model carries no power, so the block's leakage at this corner is added to its cell for the chip's
+  # power budget, macros included.
+  with_output_to_variable text {report_power -digits 6}
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s+\S+} $text -> leakage]} {
+    error "views: no total leakage in the power report"
+  }
+  set file [open $views/${design}_$corner.lib]
+  set model [read $file]
+  close $file
+  if {![regexp {leakage_power_unit\s*:\s*"?1pW"?\s*;} $model]} {
+    error "views: the model's leakage unit is not 1pW"
+  }
+  set pattern [string map [list DESIGN $design] {^([ \t]*)cell[ \t]*\([ \t]*"?DESIGN"?[ \t]*\)[ \t]*\{$}]
+  if {![regsub -line $pattern $model \
+    [format "&\n\\1  cell_leakage_power : %.0f;" [expr {$leakage * 1e12}]] model]} {
+    error "views: no cell $design in the model"
+  }
+  set file [open $views/${design}_$corner.lib w]
+  puts -nonewline $file $model
+  close $file
   exit
 }
 

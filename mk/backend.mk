@@ -20,6 +20,18 @@ export CLOCK_SLEW = 60
 export MACRO_CLOCK_PINS = rclk wclk
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export MACRO_CLOCK_LATE = 10
+export MACRO_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
+
+# Release 1.1's layout was built with the macro clock nodes judged at the slow corner in two rounds.
+# The port gates of the 1,200 MHz grade are judged at both corners, since their hold cost shows at the
+# fast one.
+ifeq ($(GRADE),1200)
+export MACRO_CLOCK_SCENES = func_slow func_fast
+export MACRO_CLOCK_ROUNDS = 4
+else
+export MACRO_CLOCK_SCENES = func_slow
+export MACRO_CLOCK_ROUNDS = 2
+endif
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 
@@ -51,7 +63,7 @@ $(eval $(call pnr_stage,stitch,flow/scan_stitch.tcl,$(BUILD)/detailed/detailed.o
   SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_CLOCKS SYNC_FIRST_STAGES PORT_BUFFER ASYNC_STAGES))
 
 $(eval $(call pnr_stage,cts,flow/cts.tcl,$(BUILD)/stitch/stitch.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE),\
-  $(BACKEND_SETTINGS) CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_WIRE_LAYER CLOCK_LAYERS CTS_ARGS MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE SETUP_MARGIN HOLD_MARGIN))
+  $(BACKEND_SETTINGS) CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_WIRE_LAYER CLOCK_LAYERS CTS_ARGS MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE MACRO_CLOCK_GATE MACRO_CLOCK_SCENES MACRO_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN))
 
 $(eval $(call pnr_stage,route,flow/route.tcl,$(BUILD)/cts/cts.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE) $(RCX_RULES),\
   $(BACKEND_SETTINGS) CLOCK_WIRE_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT RCX_RULES EXTRACT_ARGS SETUP_MARGIN HOLD_MARGIN))
@@ -72,3 +84,12 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
 # scan chain flush on the final netlist
 scan-flush: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb $(BUILD)/stitch/stitch.odb
 	tests/scan/flush.sh $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).v $(BUILD)/stitch/reports/scan_chains.rpt $(BUILD)/scan_flush
+
+# macro clock arrivals against the registers' mean, and macro input hold, on the routed layout
+.PHONY: macro-clocks
+macro-clocks: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	@mkdir -p $(BUILD)/macro_clocks
+	@STAGE_IN=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb SPEF=$(BUILD)/$(FINAL_STAGE)/reports/final.spef \
+	  REPORTS=$(BUILD)/macro_clocks $(call pnr_run,flow/macro_clocks.tcl) > $(BUILD)/macro_clocks/log 2>&1 \
+	  || { tail -20 $(BUILD)/macro_clocks/log; exit 1; }
+	@cat $(BUILD)/macro_clocks/macro_clocks.rpt
