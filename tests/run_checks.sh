@@ -89,6 +89,22 @@ rm -rf "$limits_out"
 expect pass "prepare, cycles 3 and 4" scripts/path_classes $cases/path_classes_good.tsv
 expect fail "1 missing endpoints match no class" scripts/path_classes $cases/path_classes_unknown.tsv
 
+# power split of a sign-off instance table
+expect pass "macro estimate                          3.40" scripts/power_split $cases/power_split_good.tsv --macro-mw fakeregfile_128x64=3.4
+expect fail "the parts do not add up to total_w" scripts/power_split $cases/power_split_parts.tsv
+expect fail "no instance of fakeregfile_32x46" scripts/power_split $cases/power_split_good.tsv --macro-mw fakeregfile_32x46=1.7
+
+# power by mode: report tables, clock edges and inputs
+expect pass "total 67.509 mW" scripts/power_modes --read-power $cases/power_report_good.txt
+expect fail "no Pad, Total line" scripts/power_modes --read-power $cases/power_report_truncated.txt
+expect fail "line 9 not understood: -nan" scripts/power_modes --read-instances $cases/power_instances_nan.txt
+expect pass "core_clk 3 macro_clock_0 2" scripts/power_modes --read-vcd $cases/power_window_no_gate.vcd --nets core_clk macro_clock_0
+expect fail "lacks 1 needed nets: g_engine\[0\].u_engine._0406_" scripts/power_modes --read-vcd $cases/power_window_no_gate.vcd \
+  --nets core_clk "g_engine[0].u_engine._0406_"
+expect fail "inputs missing or empty: $cases/missing.v" scripts/power_modes --netlist $cases/missing.v --spef $cases/missing.spef \
+  --sdc constraints/redondo_ppe_1200_func.sdc --limits signoff/redondo_ppe_1200.limits.toml --lib $eco_libs --lef $lefs \
+  --out "$(mktemp -u)"
+
 rm -f "$log"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
