@@ -15,7 +15,8 @@ Rows S1 to S5 come from the review of the plan for the 1,200 MHz grade
 (``core_clk`` at 0.833 ns). S1 and S2 concern the testbench and the ring
 handshake at its clock ratio of 12, and S3 to S5 its timing. Rows S6 and S7
 come from a review of the grade's one RTL change, by a reviewer with no part
-in it, before the change was built.
+in it, before the change was built. Rows P1 to P3 come from the review of the
+plan for release 2.1, the power recovery of the grade.
 The bench runs named in the last column are those of the specification,
 section Verification. A model run is named as ``make model`` runs it, and a
 negative run is one that must fail on its named property.
@@ -435,3 +436,49 @@ negative run is one that must fail on its named property.
      - None needed. The register is read in cycle 10 only. A mutant of that
        kind is a survivor with this reason.
      - reasoning; the default mutant draw of run 23 holds none
+   * - P1
+     - high
+     - The clock-tree stage hangs each macro clock pin on a buffer from the
+       net of the nearest register leaf. Behind a gate in the wrapper that
+       net drives no register. Hanging the pin on a small gate instead puts
+       it about 165 ps (SS) and 70 ps (FF) after the registers' mean, with a
+       slew over the kit's limit, and the macro-pin hold of +11.3 ps at FF
+       would become about -60 ps on every macro input.
+     - The stage hangs each macro's two gates, resized to ICGx8DC, on one
+       buffer from the net of the nearest register leaf and moves the buffer
+       up until both pins are within 10 ps of the mean at SS and FF. A gate
+       hung on the tree's own nets loaded them seven times as much as a
+       buffer, slowed the register leaves and left hold misses of -17.6 ps
+       after repair (run 32). On the final layout the macro pins lie from
+       -86.4 to -11.0 ps of the mean at SS and from -43.6 to +0.2 ps at FF
+       (release 2.0: -39.0 to +22.4 and -21.0 to +7.9 ps), and the worst
+       macro-pin hold at FF is +13.7 ps (release 2.0: +11.3 ps).
+     - ``make macro-clocks-1200`` on runs 34 and 29's layouts; sign-off
+       ``slack`` tables, runs 35 and 40
+   * - P2
+     - high
+     - The register-file model loads the bench preload on the 129th write
+       clock edge. With the write port gated, initialization gives exactly
+       128 edges, so the limits run reads flow 0x000 as zero over the ring.
+     - The model loads the preload on the falling edge that ends the 128th
+       initialization write, which the gate passes and the ungated releases
+       also have. With the old model the gated RTL fails the limits run
+       ("preloaded counter of flow 000: read 0000000000000000, expected
+       00000003e8ffffff").
+     - bench run limits on RTL (runs 30 and 35) and both netlists (sign-off
+       ``gatesim``, run 35); release 1.1's bench with the new model (run 36)
+   * - P3
+     - medium
+     - Gating the west beat registers needs ``in_valid`` as the gate enable,
+       a new path from the port to a gate with about 60 ps of gate setup and
+       a fan-out along 127 um of edge, and at the full rate these registers
+       load in almost every cycle.
+     - The west input registers stay ungated. The delay line's wire and
+       write registers and the egress data register are gated by registered
+       valids, for idle only. The west inputs keep +140.4 ps at SS
+       (release 2.0: +102.7 ps). With no context and a quiet ring the block
+       draws 74.5 mW with the fixed macro estimate (9.9 mW without it), and at
+       a quarter of the full rate 88.9 mW (24.3 mW), against 219.5 and
+       222.1 mW for release 2.0.
+     - sign-off ``slack`` tables, run 35; ``make power-modes``, runs 41 and
+       42

@@ -14,7 +14,8 @@ the project's runs gives the commit.
 The 1,200 MHz grade
 -------------------
 
-Release 2.0 is the block's 1,200 MHz grade, ``core_clk`` at 0.833 ns. It drops
+Release 2.0 is the block's 1,200 MHz grade, ``core_clk`` at 0.833 ns, and
+release 2.1 replaces it with the power recovered (see `Release 2.1`_). It drops
 into release 1.1's place, and the following are the same in both grades:
 
 * the abstract (``views/redondo_ppe_1200/redondo_ppe.lef`` equals
@@ -52,6 +53,39 @@ compares each model with flat timing (2.7, 2.7 and 2.8 ps at SS, TT and FF).
 The chip must take the timing views of the grade that it runs: release 1.1's
 models close at 941 ps, and the grade's constraints hold every one-cycle bound
 at 833 ps.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1,200 MHz grade with a clock gate on every port of every
+register file and on the delay line's and egress's wide registers. It replaces
+release 2.0 in the same place, and the following are unchanged: the abstract
+(the LEF equals release 1.1's byte for byte), ports, pins, pin order and
+outline, the cycle behaviour and results at the ports, the register ring, the
+port, ring and scan budgets, and the shift mode.
+
+For the chip the change is this:
+
+* Power at the workload falls from 230.1 to 129.7 mW at TT (run 35), and the
+  static drop at the assumed bump map from 2.42% to 2.28% on ``VDD`` and from
+  1.97% to 1.86% on ``VSS``. With no context and a quiet ring the block
+  draws 74.5 mW, and at a quarter of the full rate 88.9 mW (runs 42 and 41:
+  219.5 and 222.1 mW for release 2.0). Each of these includes the fixed macro
+  estimate of 64.6 mW, which does not follow the activity.
+* The timing models carry the block's leakage (``cell_leakage_power``, in pW):
+  3.31 mW at SS, 2.90 mW at TT and 2.88 mW at FF, of which 2.84 mW is the
+  register files' typical view. Release 1.1's models carry its own leakage in
+  the same attribute, and nothing else in them changed.
+* Every register file sees a clock edge only in the cycles in which its port
+  is enabled. The gates are ICGx8DC_ASAP7_75t_R with their test enable on
+  ``scan_en``, so in shift every macro clock runs. The macros' power follows
+  their enables, so a chip-level power analysis must take the gates' activity
+  from a simulation of the block.
+* The scan chains hold 13,893 flops, three more than release 2.0's, and each
+  of the eight ``core_clk`` chains now has 1,709 flops, so every chain returns
+  ``scan_in`` inverted after a flush.
+* The timing views of release 2.1 replace release 2.0's. Their model check
+  against flat timing gave 2.8, 2.4 and 2.1 ps at SS, TT and FF.
 
 Release 1.1
 -----------

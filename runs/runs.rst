@@ -57,6 +57,20 @@ run    content                      stage       WNS       TNS       hold    over
 27     release 2.0, commit          sign-off    +25.6     0         +8.9    0         0      10,533   r11
        3a8592e, ``--release``
 28     clean clone, commit 3a8592e  sign-off    +25.6     0         +8.9    0         0      10,533   r11
+29     release 2.0 rebuilt, power   power       n/a       n/a       n/a     n/a       n/a    10,533   r12
+       only
+30     gated RTL, old and new       bench       n/a       n/a       n/a     n/a       n/a    n/a      r12
+       register-file model
+31     gated RTL, faults            faults      n/a       n/a       n/a     n/a       n/a    n/a      r12
+32     gates hung on the tree       clock tree  +0.2      0         -17.6   n/a       n/a    n/a      r12
+33     one buffer for each macro    clock tree  +2.1      0         +9.9    n/a       n/a    n/a      r12
+       pin, gate behind it
+34     one buffer for each macro,   routed      +26.4     0         +7.4    0         0      10,569   r12
+       release 2.1 layout
+35     release 2.1 layout, files    sign-off    +36.8     0         +6.6    0         0      10,569   r12
+       of commit 1fda5ad
+36     release 1.1, new             bench       n/a       n/a       n/a     n/a       n/a    n/a      r12
+       register-file model
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a

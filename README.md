@@ -5,7 +5,7 @@ context it hashes the 128-bit flow key to one of 1,024 flows, updates that flow'
 its policer, and writes the new counts and the policer color into the first beat. Contexts leave in order, each
 after exactly 12 cycles, at up to one context every two cycles. It comes in two speed grades with the same
 ports, pins, outline and cycle behaviour: 531 million contexts per second at 1,062.5 MHz (release 1.1) and
-600 million at 1,200 MHz (release 2.0).
+600 million at 1,200 MHz (release 2.1, which draws 129.7 mW at the workload where release 2.0 drew 230.1 mW).
 Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
 order. The block is implemented flat in ASAP7 with 22 macros.
 
@@ -16,6 +16,55 @@ The routed layout above is drawn by `make picture-final-1200` from the final DEF
 ingress, counter table banks, engine ring, policer table banks, delay line and egress.
 
 ## Status
+
+### Release 2.1, 1,200 MHz
+
+Release 2.1 is the commit that adds run 37's figures to [runs/signoff.csv](runs/signoff.csv). Its release
+run and its clean-clone rebuild are runs 39 and 38 in the [run table](runs/runs.rst).
+
+Release 2.1 is release 2.0 with its power recovered. Every read and write port of the 22 register files has
+a clock gate of its own, enabled by the register on the port's enable pin, because the macros' views charge
+the same energy for every clock edge whether the port is enabled or not. The delay line writes only the two
+beats of each context, and its wire and write registers and the egress data register load only when used.
+The clock-tree stage hangs each macro's two gates on one buffer from the register tree and moves it up until
+both macro pins lie within 10 ps of the registers' mean clock arrival at SS and FF (design review P1). The
+function, ports, pins, outline, cycle behaviour and ring are those of release 2.0, and the abstract is
+release 1.1's. [runs/r12_power_recovery.rst](runs/r12_power_recovery.rst) gives the baseline, each lever
+and the final figures. The figures below come from run 35, a whole sign-off run on the release layout, and
+run 37, which wrote them to [runs/signoff.csv](runs/signoff.csv) (excerpts in
+[runs/power/](runs/power/)).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| power at the workload, TT | at most 150 mW | 129.7 mW (release 2.0: 230.1 mW) | sign-off `power`, run 35 |
+| power with no context and a quiet ring | reported | 74.5 mW, of which 64.6 mW is the fixed macro estimate (release 2.0: 219.5 mW) | `make power-modes-1200`, runs 42 and 41 |
+| power at a quarter of the full rate | reported | 88.9 mW (release 2.0: 222.1 mW) | `make power-modes-1200`, runs 42 and 41 |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +36.8 ps func, +584.3 ps shift | sign-off `slack`, run 35 |
+| setup at TT and FF | 0 ps or more | +139.6 ps and +182.5 ps | sign-off `slack`, run 35 |
+| hold at SS, TT and FF | 0 ps or more | +18.1, +13.6 and +6.6 ps | sign-off `slack`, run 35 |
+| port budgets 425, 470 and 515 ps | met | +140.4 ps west, +93.0 ps east, +61.6 ps timestamp | sign-off `slack`, run 35 |
+| port registers from the mean clock arrival | at most 41.65 ps | 27.9 ps at SS, 23.0 at TT, 19.7 at FF | sign-off `clocks`, run 35 |
+| macro clock pins from the registers' mean | within 10 ps late | -86.4 to -11.0 ps at SS, -43.6 to +0.2 ps at FF | `make macro-clocks-1200`, run 34 |
+| worst macro input hold at FF | 0 ps or more | +13.7 ps (release 2.0: +11.3 ps) | sign-off `slack` tables, run 35 |
+| SLVT share of cells | at most 35% | 12.2% synthesized, 7.7% final | `scripts/check_slvt`, run 34 |
+| static drop per rail, macros at 3.4 and 1.7 mW | at most 3% | VDD 2.28%, VSS 1.86% (estimate) | sign-off `ir`, run 35 |
+| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, run 34 |
+| first beat out after first beat in | 12 cycles, equal | 12 in every run, spread 0 | bench figures, sign-off `goals`, run 35 |
+| throughput | 500 contexts per 1,000 cycles | 500 | bench `contexts_per_kcycle`, run 35 |
+| abstract against release 1.1 | ports, pins, pin order, outline equal | 0 changes; LEF equal byte for byte | sign-off `frozen`, run 35; `make check-views-1200` |
+| bench on RTL and both netlists | every run passes | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 35 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 35 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants`, run 35 |
+| mutants, seeds 11 and 23 | the same | 29 of 30 and 18 of 20 each | `--only mutants --seed N`, run 35's tree |
+| equivalence, faults | equal, every fault caught | equal; 16 of 16 | sign-off `equiv`, `faults`, run 35 |
+| Liberty model against flat timing | within 5 ps | 2.8 ps at SS, 2.4 at TT, 2.1 at FF | `make check-model-1200`, run 34 |
+
+Utilization after routing is 50.8% (cells and macros over the core, `scripts/check_utilization`), against
+50.7% for release 2.0. The block leaks 2.90 mW at TT, of which 2.84 mW is the register files', and the
+timing models now carry that figure for each corner.
+
+Release 2.0 (commit 3a8592e) is rebuilt and signed off by `git checkout 3a8592e && make signoff-1200`. Its
+RTL is no longer in this checkout.
 
 ### Release 2.0, 1,200 MHz
 
@@ -126,8 +175,11 @@ What stays open, each with its reason in the documents named:
   needs an 8.64 um placement grid (integration notes, Timing model and Placement).
 - The pipeline model leaves out core reset and initialization (specification, Protocol models).
 - The 1,200 MHz grade's yellow threshold register may be enabled in any cycle from 4 to 9, or always, with
-  no change at the ports, so a mutant of its enable cannot be caught (design review S7). The draws of seeds
-  11 and 23 were not run on the grade's RTL.
+  no change at the ports, so a mutant of its enable cannot be caught (design review S7). In release 2.1 two
+  survivors of the seed 11 and 23 draws hold a macro port gate open, which changes only power.
+- Release 2.1's power is half the fixed macro estimate of the limits (64.6 mW), which does not follow the
+  gates. Its idle and quarter-rate figures come from the project's own stimulus, and the review of its RTL
+  change was a lockstep simulation against release 2.0's RTL, not a formal proof.
 
 The one list of open items is `tb/pending`, which sign-off reads for both configurations; it holds no row.
 
@@ -139,7 +191,7 @@ The one list of open items is `tb/pending`, which sign-off reads for both config
 | [doc/interface.rst](doc/interface.rst) | ports, context format, register ring, commands, resets and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [views/](views/) | hand-off views of the release 1.1 layout: abstract, timing models, constraints by mode and corner, pin order |
+| [views/](views/) | hand-off views of release 1.1 and, in `views/redondo_ppe_1200/`, of release 2.1: abstract, timing models with leakage, constraints by mode and corner, pin order |
 | [model/README.rst](model/README.rst) | protocol models |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 | [runs/](runs/) | run table, run records and sign-off report excerpts |
@@ -183,6 +235,8 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make check-xprop` | four-state simulation: no control output unknown after either reset |
 | `make scan-flush` | shift a pattern through all nine chains of the final netlist |
+| `make macro-clocks-1200` | each macro clock pin's arrival against the registers' mean at SS and FF, and the worst hold of its inputs at FF, on the routed layout |
+| `make power-modes-1200` | power of the final layout with no context, at a quarter of the full rate and at the full rate, from a simulation of the final netlist |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder, and one
 command rebuilds every result from committed files.
