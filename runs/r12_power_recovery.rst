@@ -157,7 +157,8 @@ The release 2.0 row is the same stage run on release 2.0's RTL (commit
 3a8592e) in a separate build.
 
 Macro clock pins against the registers' mean on the final layout
-(``make macro-clocks``, extracted, both corners in one session):
+(``make macro-clocks``, extracted, both corners in one session; every pin in
+``power/release_2_0_macro_clocks.rpt`` and ``power/release_2_1_macro_clocks.rpt``):
 
 ==================  ======================  ======================
                     release 2.0             release 2.1

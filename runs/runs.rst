@@ -71,6 +71,8 @@ run    content                      stage       WNS       TNS       hold    over
        of commit 1fda5ad
 36     release 1.1, new             bench       n/a       n/a       n/a     n/a       n/a    n/a      r12
        register-file model
+37     release 2.1 layout, commit   sign-off    +36.8     0         +6.6    0         0      10,569   r12
+       1fda5ad, ``--record``
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -100,3 +102,13 @@ the release run of the first candidate, ended in SIGNOFF PASS with nothing open.
 it, the grade's ``make signoff-1200`` passed, but release 1.1's ``make signoff`` failed two checks, which
 commit 3a8592e fixed without touching what the grade's sign-off reads. Run 27 is the release run of release
 2.0, and run 28 ran ``make signoff-1200`` and then ``make signoff`` in one clean clone of it.
+
+Runs 29 to 42 concern release 2.1, the power recovery of the grade. Run 29 rebuilt release 2.0 from its RTL,
+with the same final DEF, and ran only sign-off's power check, the baseline of 230.1 mW. Run 30 ran the bench
+on the gated RTL, which failed the limits run with release 2.0's register-file model and passed with the new
+one, and run 31 ran the grade's faults on it. Runs 32 to 34 hung the macro port gates on the clock tree in
+three ways, judged at the clock-tree stage, and run 34 was routed. Run 35, a whole run on that layout, passed
+every check but ``record``, which held release 2.0's power. Run 36 ran release 1.1's bench with the new
+model. Run 37, on the same layout from a clone of commit 1fda5ad, ended in SIGNOFF PASS and wrote release
+2.1's figures to ``signoff.csv``. Run 40 timed release 2.0's layout again for its macro input hold, and runs 41 and 42 are ``make
+power-modes`` on the layouts of release 2.0 and 2.1.
