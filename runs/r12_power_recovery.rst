@@ -282,6 +282,27 @@ clock tree is 4.1 mW and the ungated flops 2.7 mW. The 64.6 mW estimate that
 sign-off adds for the drop does not follow the activity and is two thirds of
 what remains at idle.
 
+Release
+-------
+
+Run 37, from a clone of commit 1fda5ad with the layout of run 34, ended in
+SIGNOFF PASS and wrote release 2.1's figures to ``signoff.csv`` (``lock`` not
+applicable in the clone). Commit 4f52778 adds them and is the release commit.
+
+The first release run on commit 4f52778 was killed by the kernel for want of
+memory, with three sign-off runs at once on the machine, and run 39 ran it
+again.
+
+Run 38 ran two clean clones of commit 4f52778 side by side, one for each
+grade. In the first, ``make signoff-1200`` rebuilt release 1.1 in 9 minutes
+and the grade to GDS and views in 15 more, with final DEFs byte-identical to
+the working build (release 1.0 e9ec1af5, release 1.1 dd8c6e7f, release 2.1
+ceff7bba). Its sign-off was stopped after 14 passing checks to free memory
+for the release run, and was started again. In the second, ``make signoff``
+rebuilt release 1.0, applied the ECO (same final DEFs) and its sign-off ended
+in SIGNOFF PASS with 31 passed (``lock`` not applicable in a clone), record
+21 of 21.
+
 Not checked or open
 -------------------
 

@@ -73,6 +73,15 @@ run    content                      stage       WNS       TNS       hold    over
        register-file model
 37     release 2.1 layout, commit   sign-off    +36.8     0         +6.6    0         0      10,569   r12
        1fda5ad, ``--record``
+38     clean clones, commit         sign-off    +40.3     0         +5.6    0         0      10,389   r12
+       4f52778
+39     release 2.1, commit          sign-off    +36.8     0         +6.6    0         0      10,569   r12
+       4f52778, ``--release``
+40     release 2.0 layout again     slack       +25.6     0         +8.9    n/a       n/a    10,533   r12
+41     release 2.0 layout, power    power       n/a       n/a       n/a     n/a       n/a    10,533   r12
+       by mode
+42     release 2.1 layout, power    power       n/a       n/a       n/a     n/a       n/a    10,569   r12
+       by mode
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -110,5 +119,6 @@ one, and run 31 ran the grade's faults on it. Runs 32 to 34 hung the macro port 
 three ways, judged at the clock-tree stage, and run 34 was routed. Run 35, a whole run on that layout, passed
 every check but ``record``, which held release 2.0's power. Run 36 ran release 1.1's bench with the new
 model. Run 37, on the same layout from a clone of commit 1fda5ad, ended in SIGNOFF PASS and wrote release
-2.1's figures to ``signoff.csv``. Run 40 timed release 2.0's layout again for its macro input hold, and runs 41 and 42 are ``make
+2.1's figures to ``signoff.csv``. Run 38 ran two clean clones of the release commit side by side, one for
+each grade; its row gives release 1.1's figures. Run 39 is the release run of release 2.1. Run 40 timed release 2.0's layout again for its macro input hold, and runs 41 and 42 are ``make
 power-modes`` on the layouts of release 2.0 and 2.1.

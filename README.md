@@ -75,7 +75,7 @@ DEFs of the working build (run 28, 49.8 and 33.0 minutes).
 
 The 1,200 MHz grade, `redondo_ppe_1200`, runs `core_clk` at 0.833 ns with release 1.1's ports, pins, pin
 order, outline, port budgets and cycle behaviour. It is laid out anew by the same stage scripts with
-`GRADE=1200`, from the current RTL, which differs from release 1.1's in one register: the yellow threshold
+`GRADE=1200`, from release 2.0's RTL, which differs from release 1.1's in one register: the yellow threshold
 of the policer is taken in cycle 4 from a cycle 3 difference (design review S6). The grade's constraints are
 written from its locked limits by `scripts/write_constraints`, and its pins are copied from release 1.1's
 abstract. [runs/r11_grade_1200.rst](runs/r11_grade_1200.rst) gives the baseline on release 1.1's layout,
@@ -122,10 +122,12 @@ by `make signoff` (run 11, [runs/r08_release.rst](runs/r08_release.rst)). In thi
 builds its layout from its own ring node, kept in `release/1.0/`, and the 1.1 stages start from that
 database. `git checkout 6aff44e && make signoff` rebuilds and signs off release 1.0 as released.
 
-Since release 2.0 the RTL of release 1.1 differs from the current RTL in `ppe_engine.sv`, kept in
-`release/1.1/` and named by `design.json`, so `make signoff` in this checkout still rebuilds release 1.0,
-applies the ECO and signs off release 1.1 with the same final DEF, and `git checkout 81c0820 && make signoff`
-does the same as released.
+The RTL of release 1.1 differs from the current RTL in `ppe_engine.sv` (since release 2.0) and in the two
+macro wrappers, the table, the delay line, the egress, the ingress and the top (since release 2.1). Its copies
+of these files are kept in `release/1.1/` and named by `design.json`, so `make signoff` in this checkout still
+rebuilds release 1.0, applies the ECO and signs off release 1.1 with the same final DEF, and
+`git checkout 81c0820 && make signoff` does the same as released. Since release 2.1 release 1.1's timing
+models carry its leakage in one more attribute, and nothing else in its views changed.
 
 The block has 22 macros and 13,894 flops in nine scan chains, in a die of 254.88 x 127.44 um (32,482 um2),
 with `ENGINES` = 10. Its cells are counted three ways. The synthesis report and sign-off's `synth_cells`
