@@ -289,9 +289,11 @@ Run 37, from a clone of commit 1fda5ad with the layout of run 34, ended in
 SIGNOFF PASS and wrote release 2.1's figures to ``signoff.csv`` (``lock`` not
 applicable in the clone). Commit 4f52778 adds them and is the release commit.
 
-The first release run on commit 4f52778 was killed by the kernel for want of
-memory, with three sign-off runs at once on the machine, and run 39 ran it
-again.
+Run 39, ``signoff run signoff/redondo_ppe_1200.toml --release`` on commit
+4f52778, ended in SIGNOFF PASS with 32 passed and nothing open (not
+applicable: antenna, levels), record 21 of 21 and faults 16 of 16
+(``power/run39_release_verdict.txt``). A first attempt was killed by the
+kernel for want of memory, with three sign-off runs at once on the machine.
 
 Run 38 ran two clean clones of commit 4f52778 side by side, one for each
 grade. In the first, ``make signoff-1200`` rebuilt release 1.1 in 9 minutes
@@ -299,9 +301,11 @@ and the grade to GDS and views in 15 more, with final DEFs byte-identical to
 the working build (release 1.0 e9ec1af5, release 1.1 dd8c6e7f, release 2.1
 ceff7bba). Its sign-off was stopped after 14 passing checks to free memory
 for the release run, and was started again. In the second, ``make signoff``
-rebuilt release 1.0, applied the ECO (same final DEFs) and its sign-off ended
-in SIGNOFF PASS with 31 passed (``lock`` not applicable in a clone), record
-21 of 21.
+rebuilt release 1.0, applied the ECO (same final DEFs) and passed all 12 steps
+in 104 minutes beside the other runs: sign-off PASS with 31 passed (``lock``
+not applicable in a clone) and record 21 of 21, check-views, check-model
+(3.6, 3.3 and 3.2 ps), SLVT, bank depth, floorplan, scan flush (0 wrong bits)
+and four-state.
 
 Not checked or open
 -------------------
