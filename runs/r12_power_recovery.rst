@@ -300,7 +300,13 @@ grade. In the first, ``make signoff-1200`` rebuilt release 1.1 in 9 minutes
 and the grade to GDS and views in 15 more, with final DEFs byte-identical to
 the working build (release 1.0 e9ec1af5, release 1.1 dd8c6e7f, release 2.1
 ceff7bba). Its sign-off was stopped after 14 passing checks to free memory
-for the release run, and was started again. In the second, ``make signoff``
+for the release run, and ``make signoff-1200`` was run again in the same
+clone, which found every stage up to date and passed all 13 steps in 87
+minutes beside the release run: sign-off PASS with 31 passed (``lock`` not
+applicable in a clone) and record 21 of 21, check-views with the LEF and pin
+order equal to release 1.1's, check-model (2.8, 2.4 and 2.1 ps), starting
+utilization 46.10%, SLVT 12.23% and 7.68%, bank depth 6, floorplan, scan flush
+and four-state. In the second, ``make signoff``
 rebuilt release 1.0, applied the ECO (same final DEFs) and passed all 12 steps
 in 104 minutes beside the other runs: sign-off PASS with 31 passed (``lock``
 not applicable in a clone) and record 21 of 21, check-views, check-model

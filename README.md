@@ -22,8 +22,9 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 Release 2.1 is commit 4f52778. `signoff run signoff/redondo_ppe_1200.toml --release` on it ended in
 SIGNOFF PASS with nothing open (run 39). In a clean clone of it, `make signoff-1200` rebuilt release 1.1 and
 the grade with the final DEFs of the working build in 24 minutes, and in a second clean clone `make signoff`
-passed all 12 steps of release 1.1 (run 38). The grade's sign-off in the first clone was stopped to free
-memory for the release run and started again; the run record gives its state.
+passed all 12 steps of release 1.1 in 104 minutes (run 38). The grade's sign-off in the first clone was
+stopped to free memory for the release run, and `make signoff-1200` run again there passed all 13 steps in
+87 minutes, both beside other runs.
 
 Release 2.1 is release 2.0 with its power recovered. Every read and write port of the 22 register files has
 a clock gate of its own, enabled by the register on the port's enable pin, because the macros' views charge
