@@ -82,8 +82,8 @@ $(eval $(call pnr_stage,global,flow/place.tcl,$(BUILD)/scan/scan.odb,$(SDC_FUNC)
   SDC_FUNC DONT_USE_CELLS PLACE_DENSITY PLACE_SEED MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET))
 $(BUILD)/global/global.odb: export PLACE_STEP = global
 
-$(eval $(call pnr_stage,detailed,flow/place.tcl,$(BUILD)/global/global.odb,$(SDC_FUNC) $(RC_FILE),\
-  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET))
+$(eval $(call pnr_stage,detailed,flow/place.tcl,$(BUILD)/global/global.odb,$(SDC_FUNC) $(RC_FILE) $(SPARE_SCRIPTS),\
+  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET $(SPARE_SETTINGS)))
 $(BUILD)/detailed/detailed.odb: export PLACE_STEP = detailed
 
 # timing by path group at placement
@@ -116,11 +116,20 @@ $(LAYOUT_PICTURE): $(BUILD)/picture_final/layout.png
 CI_REPORTS = macros/reports/macros.rpt pdn/reports/supply.rpt pins/reports/pins.rpt \
   global/reports/supply.rpt global/reports/setup.rpt
 
-ci-flow: global
+# The 1,200 MHz grade goes on to detailed placement, where its spares are made.
+CI_FLOW_GOAL = global
+CI_STAGES = floorplan macros pdn pins scan global
+ifeq ($(GRADE),1200)
+CI_FLOW_GOAL = place
+CI_STAGES += detailed
+CI_REPORTS += detailed/reports/supply.rpt detailed/reports/spares.rpt
+endif
+
+ci-flow: $(CI_FLOW_GOAL)
 	@fail=0; \
 	if [ ! -s $(BUILD)/synth/log ]; then echo "ci-flow: synthesis log missing"; fail=1; \
 	elif grep -E '$(SYNTH_FAULTS)' $(BUILD)/synth/log; then echo "ci-flow: constraint fault in synthesis"; fail=1; fi; \
-	for stage in floorplan macros pdn pins scan global; do \
+	for stage in $(CI_STAGES); do \
 	  if [ ! -s $(BUILD)/$$stage/log ]; then echo "ci-flow: $$stage log missing"; fail=1; \
 	  elif grep -E '$(PNR_FAULTS)' $(BUILD)/$$stage/log; then echo "ci-flow: constraint fault in $$stage"; fail=1; fi; \
 	done; \
@@ -147,7 +156,8 @@ endif
 
 # the 1,200 MHz grade's targets from the top: make signoff-1200 is make GRADE=1200 signoff, and so on
 GRADE_TARGETS = place gds views check-views check-model signoff signoff-run picture-final ci-flow check-early \
-  check-floorplan check-utilization check-slvt check-bank-depth macro-clocks power-modes
+  check-floorplan check-utilization check-slvt check-bank-depth macro-clocks power-modes check-spares check-spares-placed \
+  spare-whatif spare-map check-floorplan-final
 .PHONY: $(addsuffix -1200,$(GRADE_TARGETS))
 $(addsuffix -1200,$(GRADE_TARGETS)):
 	@$(MAKE) --no-print-directory GRADE=1200 $(patsubst %-1200,%,$@)

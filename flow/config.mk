@@ -77,6 +77,10 @@ export GROUND_NET = VSS
 export PLACE_DENSITY = 0.64
 export PLACE_SEED = 1
 
+# Spare cells go by this one name pattern, which the scan stitch, the clock-tree stage and the floorplan
+# check leave out. Only the 1,200 MHz grade has them (SPARE_GROUP below).
+export SPARE_CELLS = spare_*
+
 # Speed grade. 1062 is release 1.1 at 1,062.5 MHz: release 1.0 laid out from its own RTL, then the
 # functional ECO of release 1.1's RTL (mk/eco.mk). 1200 is the 1,200 MHz grade: the current RTL laid out
 # anew with the grade's constraints, in its own build folder, on release 1.1's outline and with the pins
@@ -98,4 +102,23 @@ SIGNOFF_CONFIG = signoff/$(DESIGN)_$(GRADE).toml
 export SDC_FUNC = constraints/$(DESIGN)_$(GRADE)_func.sdc
 export SDC_SHIFT = constraints/$(DESIGN)_$(GRADE)_shift.sdc
 export PIN_LEF = views/$(DESIGN).lef
+
+# Spare groups of release 2.2, made at detailed placement. Logic spares are SLVT, since a change in metal
+# can neither resize a cell nor change its threshold. Pitches in um: the engine ring's grid (also below
+# and above the delay line), the clusters' grid and the ingress and egress columns.
+export SPARE_GROUP = SDFHx1_ASAP7_75t_R:2 INVx2_ASAP7_75t_SL:2 BUFx4_ASAP7_75t_SL:2 NAND2x1_ASAP7_75t_SL:2 \
+  NOR2x1_ASAP7_75t_SL:2 AOI22x1_ASAP7_75t_SL:1 OAI22x1_ASAP7_75t_SL:1 AO22x1_ASAP7_75t_SL:1 XOR2x1_ASAP7_75t_SL:1 \
+  TIELOx1_ASAP7_75t_R:1 TIEHIx1_ASAP7_75t_R:1
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_RING_PITCH = 12 12
+export SPARE_BAND_PITCH = 25 20
+export SPARE_STRIP_PITCH = 10
+export SPARE_MOVE_LIMIT = 3
+
+# what a spare select costs the worst update endpoints
+export SPARE_SELECT = AO22x1_ASAP7_75t_SL
+export WHATIF_ENDPOINTS = 5
+SPARE_SETTINGS = SPARE_GROUP SPARE_TIE_LOW SPARE_RING_PITCH SPARE_BAND_PITCH SPARE_STRIP_PITCH SPARE_MOVE_LIMIT \
+  COUNTER_BANKS POLICER_BANKS LINE_RAMS MACRO_HALO
+SPARE_SCRIPTS = flow/spares.tcl flow/spares_fixed.tcl
 endif

@@ -42,7 +42,14 @@ if {$::env(PLACE_STEP) eq "global"} {
   estimate_parasitics -placement
   buffer_ports
   repair_design
+  set with_spares [expr {[info exists ::env(SPARE_GROUP)] && $::env(SPARE_GROUP) ne ""}]
+  if {$with_spares} {
+    source [file join [file dirname [info script]] spares.tcl]
+  }
   detailed_placement
+  if {$with_spares} {
+    source [file join [file dirname [info script]] spares_fixed.tcl]
+  }
   check_placement -verbose
   optimize_mirroring
 }

@@ -57,11 +57,16 @@ foreach pair $::env(SCAN_CHAIN_CLOCKS) {
 }
 set flop_count 0
 set kept 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master]} continue
-  incr flop_count
   set name [string map {\\ ""} [$inst getName]]
+  if {[string match $::env(SPARE_CELLS) $name]} {
+    incr spares
+    continue
+  }
+  incr flop_count
   if {![string match SDF* $master]} {
     if {[string match $::env(ASYNC_STAGES) $name]} {
       incr kept
@@ -233,7 +238,7 @@ dict for {clock counts} $lengths {
 if {$on_chains + $kept != $flop_count} {
   lappend violations "[expr {$flop_count - $on_chains - $kept}] flops are on no chain"
 }
-puts $report "flops $flop_count, on chains $on_chains, kept off $kept (asynchronous synchronizer stages)"
+puts $report "flops $flop_count, on chains $on_chains, kept off $kept (asynchronous synchronizer stages), spare flops left out $spares"
 foreach line [lrange $violations 0 99] {
   puts $report $line
 }

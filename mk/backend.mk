@@ -60,10 +60,10 @@ eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
 
 $(eval $(call pnr_stage,stitch,flow/scan_stitch.tcl,$(BUILD)/detailed/detailed.odb,$(SDC_FUNC) $(RC_FILE),\
-  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_CLOCKS SYNC_FIRST_STAGES PORT_BUFFER ASYNC_STAGES))
+  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_CLOCKS SYNC_FIRST_STAGES PORT_BUFFER ASYNC_STAGES SPARE_CELLS))
 
 $(eval $(call pnr_stage,cts,flow/cts.tcl,$(BUILD)/stitch/stitch.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE),\
-  $(BACKEND_SETTINGS) CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_WIRE_LAYER CLOCK_LAYERS CTS_ARGS MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE MACRO_CLOCK_GATE MACRO_CLOCK_SCENES MACRO_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN))
+  $(BACKEND_SETTINGS) CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_WIRE_LAYER CLOCK_LAYERS CTS_ARGS MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE MACRO_CLOCK_GATE MACRO_CLOCK_SCENES MACRO_CLOCK_ROUNDS SETUP_MARGIN HOLD_MARGIN SPARE_CELLS))
 
 $(eval $(call pnr_stage,route,flow/route.tcl,$(BUILD)/cts/cts.odb,$(SDC_FUNC) $(SDC_SHIFT) $(RC_FILE) $(RCX_RULES),\
   $(BACKEND_SETTINGS) CLOCK_WIRE_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT RCX_RULES EXTRACT_ARGS SETUP_MARGIN HOLD_MARGIN))
@@ -93,3 +93,12 @@ macro-clocks: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	  REPORTS=$(BUILD)/macro_clocks $(call pnr_run,flow/macro_clocks.tcl) > $(BUILD)/macro_clocks/log 2>&1 \
 	  || { tail -20 $(BUILD)/macro_clocks/log; exit 1; }
 	@cat $(BUILD)/macro_clocks/macro_clocks.rpt
+
+# the nearest spare select put in the engines' worst update paths, on the final database in memory
+.PHONY: spare-whatif
+spare-whatif: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
+	@rm -rf $(BUILD)/spare_whatif; mkdir -p $(BUILD)/spare_whatif
+	@STAGE_IN=$< SPEF=$(BUILD)/$(FINAL_STAGE)/reports/final.spef REPORTS=$(BUILD)/spare_whatif \
+	  $(call pnr_run,flow/spare_whatif.tcl) > $(BUILD)/spare_whatif/log 2>&1 || { tail -20 $(BUILD)/spare_whatif/log; exit 1; }
+	@cat $(BUILD)/spare_whatif/whatif.rpt
+	@grep -qx 'violations 0' $(BUILD)/spare_whatif/whatif.rpt

@@ -223,9 +223,11 @@ SIGNOFF_STEPS ?= views signoff-run check-views check-model check-utilization che
   check-floorplan-final scan-flush
 SIGNOFF_RTL_STEPS ?= check-xprop
 
-# The 1,200 MHz grade's sign-off compares its abstract with release 1.1's final DEF, which is built first.
+# The 1,200 MHz grade's sign-off compares its abstract with release 1.1's final DEF, which is built first,
+# and holds the spares to their places, reach and cost in time.
 ifeq ($(GRADE),1200)
 SIGNOFF_LAYOUTS = release-1.1 gds
+SIGNOFF_STEPS += check-spares spare-whatif
 else
 SIGNOFF_LAYOUTS = gds
 endif
@@ -259,6 +261,25 @@ signoff-run:
 
 check-slvt-final: $(FINAL_DB).odb
 	scripts/check_slvt $(FINAL_DB).v
+
+SPARE_LIST = $(BUILD)/detailed/reports/spares.tsv $(BUILD)/detailed/reports/spare_regions.tsv
+.PHONY: check-spares check-spares-placed
+check-spares: $(FINAL_DB).odb
+	scripts/check_spares --def $(FINAL_DB).def --lef $(LEF_FILES) --spares $(word 1,$(SPARE_LIST)) \
+	  --regions $(word 2,$(SPARE_LIST)) --report $(BUILD)/spare_reach.rpt
+
+# map of the spare groups on the final layout, and the small one that the README shows
+.PHONY: spare-map
+spare-map: $(FINAL_DB).odb
+	@mkdir -p $(BUILD)/spare_map
+	scripts/spare_map --def $(FINAL_DB).def --lef $(LEF_FILES) --spares $(word 1,$(SPARE_LIST)) \
+	  --regions $(word 2,$(SPARE_LIST)) --output $(BUILD)/spare_map/spares.svg
+	convert $(BUILD)/spare_map/spares.svg $(BUILD)/spare_map/spares.png
+	convert $(BUILD)/spare_map/spares.png -resize 800x -colors 8 runs/spares_$(GRADE).png
+
+check-spares-placed: $(BUILD)/detailed/detailed.odb
+	scripts/check_spares --def $(BUILD)/detailed/detailed.def --lef $(LEF_FILES) --spares $(word 1,$(SPARE_LIST)) \
+	  --regions $(word 2,$(SPARE_LIST))
 
 check-floorplan-final: $(BUILD)/scan/scan.odb $(FINAL_DB).odb
 	scripts/check_floorplan --placed $(FINAL_DB).def --floorplan $(FLOORPLAN_DEF) --lef $(LEF_FILES) \

@@ -65,6 +65,34 @@ expect fail "signal routing layers M2-M9, not M2-M7" floorplan $cases/floorplan_
 expect fail "starting utilization 41.70%" scripts/check_floorplan --placed $cases/floorplan_good.def \
   --floorplan $cases/utilization_low.def --lef $lefs --settings $cases/routing_layers_good.tcl --halo 2
 
+# spare cells
+spare_out=$(mktemp -d)
+for fault in moved resized missing off_tie open_input far_register output_used not_fixed unlisted unstitched_flop stitched_spare; do
+  sed -f $cases/spares_$fault.sed $cases/spares_good.def > $spare_out/$fault.def
+done
+spares() {
+  scripts/check_spares --def "$1" --lef $lefs --spares $cases/spares_good.tsv --regions "${2:-$cases/spares_regions.tsv}"
+}
+expect pass "" spares $cases/spares_good.def
+expect fail "spare_g000_buf4_1 moved" spares $spare_out/moved.def
+expect fail "spare_g001_nand2_1 resized" spares $spare_out/resized.def
+expect fail "spare_g000_xor2 is missing from the DEF" spares $spare_out/missing.def
+expect fail "spare_g001_aoi22 B2 is on scan_en, not spare_g001_tie_lo" spares $spare_out/off_tie.def
+expect fail "spare_g000_sdfh_0 CLK is on no net" spares $spare_out/open_input.def
+expect fail "engine_ring: 1 of 2 registers beyond 12 um" spares $spare_out/far_register.def
+expect fail "spare_g000_inv2_0 Y drives chain_0_0" spares $spare_out/output_used.def
+expect fail "spare_g001_tie_hi is PLACED, not FIXED" spares $spare_out/not_fixed.def
+expect fail "spare_g002_sync (DFFHQNx1_ASAP7_75t_R) is in the DEF and not in the list" spares $spare_out/unlisted.def
+expect fail "cannot read the inputs" spares $cases/spares_good.def $cases/missing.tsv
+expect pass "4 spare flops (spare_\*) left out" floorplan $cases/spares_good.def
+expect fail "1 scan flops on no chain, such as u_egress.flag_q" floorplan $spare_out/unstitched_flop.def
+expect fail "1 spare flops on a chain, such as spare_g000_sdfh_0" floorplan $spare_out/stitched_spare.def
+expect pass "spare_map: 32 spares" scripts/spare_map --def $cases/spares_good.def --lef $lefs --spares $cases/spares_good.tsv \
+  --regions $cases/spares_regions.tsv --output $spare_out/spares.svg
+expect fail "listed spares are not in" scripts/spare_map --def $spare_out/missing.def --lef $lefs --spares $cases/spares_good.tsv \
+  --regions $cases/spares_regions.tsv --output $spare_out/spares.svg
+rm -rf "$spare_out"
+
 # functional ECO difference
 eco_libs=$(ls $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_SS_nldm_2*.lib*)
 eco_out=$(mktemp -d)

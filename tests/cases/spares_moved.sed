@@ -1,0 +1,1 @@
+s/spare_g000_buf4_1 BUFx4_ASAP7_75t_SL + FIXED ( 6858 8370 )/spare_g000_buf4_1 BUFx4_ASAP7_75t_SL + FIXED ( 11016 8370 )/

@@ -1,0 +1,1 @@
+/- spare_g001_tie_hi /s/FIXED/PLACED/

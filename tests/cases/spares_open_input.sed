@@ -1,0 +1,1 @@
+s/ ( spare_g000_sdfh_0 CLK )//

@@ -1,0 +1,1 @@
+s/spare_g001_nand2_1 NAND2x1_ASAP7_75t_SL/spare_g001_nand2_1 NAND2x2_ASAP7_75t_SL/

@@ -1,0 +1,1 @@
+s/plain_sync_0/spare_g002_sync/g
