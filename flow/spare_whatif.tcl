@@ -1,7 +1,8 @@
 # What a spare select would cost the engines' update paths at the slow corner. The nearest spare AO22
 # goes between each worst endpoint and its driver, on the final database in memory, which is never
-# written. The routed slack is read from the final parasitics, and the change that the select makes is
-# the difference of two placement estimates, before and after it.
+# written. The change that the select makes is the difference of two placement estimates, before and
+# after it, and it is judged against sign-off's own slack of the endpoint, since this timer reads the
+# update paths 8 to 13 ps worse than sign-off's.
 set_thread_count $::env(THREADS)
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -51,6 +52,27 @@ if {[llength $selects] == 0} {
 }
 
 # worst endpoints of each class on the routed parasitics
+# sign-off's setup slack of every endpoint at the slow corner, from a run that read this final DEF
+set text [open $::env(SIGNOFF_RUN)/report.json]
+set inputs [read $text]
+close $text
+set digest [lindex [exec sha256sum $::env(FINAL_DEF)] 0]
+if {![regexp "\"$::env(FINAL_DEF)\": \"$digest\"" $inputs]} {
+  error "what-if: the sign-off run in $::env(SIGNOFF_RUN) did not read $::env(FINAL_DEF) as it is now"
+}
+set signoff_slack {}
+set table [open $::env(SIGNOFF_RUN)/timing/func/SS/sta.tsv]
+while {[gets $table line] >= 0} {
+  set fields [split $line \t]
+  if {[lrange $fields 0 2] eq {slack max setup}} {
+    dict set signoff_slack [lindex $fields 5] [expr {[lindex $fields 4] * 1000.0}]
+  }
+}
+close $table
+if {[dict size $signoff_slack] == 0} {
+  error "what-if: no setup slack in sign-off's timing table"
+}
+
 read_spef $::env(SPEF)
 set ends {}
 foreach {class patterns} $classes {
@@ -65,7 +87,11 @@ foreach {class patterns} $classes {
   }
   foreach path $paths {
     set pin [get_property $path endpoint]
-    lappend ends [list $class $pin [get_property $path slack]]
+    set name [get_full_name $pin]
+    if {![dict exists $signoff_slack $name]} {
+      error "what-if: sign-off's table has no setup slack for $name"
+    }
+    lappend ends [list $class $pin [get_property $path slack] [dict get $signoff_slack $name]]
   }
 }
 
@@ -113,10 +139,10 @@ estimate_parasitics -placement
 set violations 0
 set report [open $reports/whatif.rpt w]
 set paths [open $reports/whatif_paths.rpt w]
-puts $report [format "%-15s %-56s %7s %7s %7s %8s %6s %6s %8s %6s" class endpoint routed before after "what-if" spare detour \
+puts $report [format "%-15s %-56s %7s %8s %7s %7s %8s %6s %6s %8s %6s" class endpoint routed sign-off before after "what-if" spare detour \
   "best of 3" spare]
 foreach end $ends {
-  lassign $end class pin routed
+  lassign $end class pin routed signed
   set iterm [sta::sta_to_db_pin $pin]
   set register [$iterm getInst]
   set driver ""
@@ -133,7 +159,7 @@ foreach end $ends {
     lassign [try_select $pin $spare] after path
     set detour [expr {[distance [centre $driver] [centre $spare]] + [distance [centre $spare] [centre $register]] \
       - [distance [centre $driver] [centre $register]]}]
-    lappend results [list [expr {$routed + $after - $before}] $after $detour [string range [$spare getName] 6 9] $path]
+    lappend results [list [expr {$signed + $after - $before}] $after $detour [string range [$spare getName] 6 9] $path]
   }
   lassign [lindex $results 0] estimate after detour group path
   puts $paths $path
@@ -141,10 +167,10 @@ foreach end $ends {
   if {$estimate < 0} {
     incr violations
   }
-  puts $report [format "%-15s %-56s %7.1f %7.1f %7.1f %8.1f %6s %6.1f %8.1f %6s" $class [get_full_name $pin] $routed $before \
+  puts $report [format "%-15s %-56s %7.1f %8.1f %7.1f %7.1f %8.1f %6s %6.1f %8.1f %6s" $class [get_full_name $pin] $routed $signed $before \
     $after $estimate $group $detour [lindex $best 0] [lindex $best 3]]
 }
 close $paths
-puts $report "slack in ps at the slow corner: routed from the final parasitics, before and after the select by placement estimate, what-if = routed + after - before; detour in um along the routing grid"
+puts $report "slack in ps at the slow corner: routed by this timer on the final parasitics, sign-off's, before and after the select by placement estimate; what-if = sign-off + after - before; detour in um along the routing grid"
 puts $report "violations $violations"
 close $report

@@ -94,11 +94,14 @@ macro-clocks: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	  || { tail -20 $(BUILD)/macro_clocks/log; exit 1; }
 	@cat $(BUILD)/macro_clocks/macro_clocks.rpt
 
-# the nearest spare select put in the engines' worst update paths, on the final database in memory
+# the nearest spare select put in the engines' worst update paths, on the final database in memory,
+# judged against the slack of a whole sign-off run on the same final DEF
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)_$(GRADE)
 .PHONY: spare-whatif
 spare-whatif: $(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).odb
 	@rm -rf $(BUILD)/spare_whatif; mkdir -p $(BUILD)/spare_whatif
-	@STAGE_IN=$< SPEF=$(BUILD)/$(FINAL_STAGE)/reports/final.spef REPORTS=$(BUILD)/spare_whatif \
+	@STAGE_IN=$< SPEF=$(BUILD)/$(FINAL_STAGE)/reports/final.spef REPORTS=$(BUILD)/spare_whatif SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	  FINAL_DEF=$(BUILD)/$(FINAL_STAGE)/$(FINAL_STAGE).def \
 	  $(call pnr_run,flow/spare_whatif.tcl) > $(BUILD)/spare_whatif/log 2>&1 || { tail -20 $(BUILD)/spare_whatif/log; exit 1; }
 	@cat $(BUILD)/spare_whatif/whatif.rpt
 	@grep -qx 'violations 0' $(BUILD)/spare_whatif/whatif.rpt
