@@ -16,7 +16,8 @@ Rows S1 to S5 come from the review of the plan for the 1,200 MHz grade
 handshake at its clock ratio of 12, and S3 to S5 its timing. Rows S6 and S7
 come from a review of the grade's one RTL change, by a reviewer with no part
 in it, before the change was built. Rows P1 to P3 come from the review of the
-plan for release 2.1, the power recovery of the grade.
+plan for release 2.1, the power recovery of the grade, and rows E1 to E5
+from the review of the plan for release 2.2, its spare cells.
 The bench runs named in the last column are those of the specification,
 section Verification. A model run is named as ``make model`` runs it, and a
 negative run is one that must fail on its named property.
@@ -482,3 +483,63 @@ negative run is one that must fail on its named property.
        222.1 mW for release 2.0.
      - sign-off ``slack`` tables, run 35; ``make power-modes``, runs 41 and
        42
+   * - E1
+     - high
+     - The changes expected after the base layers end in the engines'
+       counter and policer update paths. A metal-only change can neither
+       resize a cell nor change its threshold, and an RVT ``AO22x1`` spare
+       with a 15 um detour and one flop load takes 49 to 60 ps at SS with
+       derates, more than the plan's margin on those paths.
+     - The logic spares are SLVT. The what-if stage puts the nearest spare
+       ``AO22x1`` in each of the five worst counter and policer update
+       paths of the final layout and judges the result against sign-off's
+       slack of each endpoint. On release 2.2 the select costs 31 to 40 ps
+       on the policer update paths, which carry +35.0 to +37.2 ps at SS,
+       not the +45 ps of the plan, so four of five miss by 0.6 to 3.9 ps
+       and one holds +5.7 ps. The counter update paths keep +5.2 to
+       +40.8 ps. These misses are listed. The final SLVT share is 9.4% with
+       the spares (release 2.1: 7.7%).
+     - ``make spare-whatif-1200`` and ``scripts/check_slvt``, run 45
+   * - E2
+     - medium
+     - The floorplan stage's regions do not survive global placement, which
+       removes the ingress and egress fences. Spares made before global
+       placement add unclocked flops and unconstrained pins to its
+       ``check_setup`` report, which then fails.
+     - The detailed placement step makes the groups after ``repair_design``
+       and before ``detailed_placement``, on grids found from the placed
+       macros and the core edges, and fixes them after legalization. Global
+       placement and its setup report are those of release 2.1.
+     - the detailed placement step's ``spares.rpt``, ``make ci-flow-1200``
+       and ``check-spares-placed-1200`` in CI, run 46
+   * - E3
+     - medium
+     - ``scripts/check_floorplan`` takes every scan flop of the final DEF for
+       a chain member and would fail on the spare flops, which stops
+       ``make signoff-1200`` at that step.
+     - The scan stitch, the clock-tree stage and the floorplan check leave
+       out the one pattern ``spare_*``. The floorplan check still fails on
+       any other scan flop on no chain, and on a spare flop on a chain.
+     - ``make check-floorplan-final-1200`` (268 spare flops left out, run
+       45); test-checks cases ``spares_unstitched_flop`` and
+       ``spares_stitched_spare``
+   * - E4
+     - medium
+     - On a 15 um grid a register midway between four groups is 15 um away
+       along the routing grid, and a 25 x 20 um grid reaches 22.5 um, so the
+       12 um reach fails in the engine ring and the egress.
+     - 12 x 12 um grids in the engine ring and around the delay line, one
+       column a group every 10 um in the ingress and egress strips, and
+       25 x 20 um grids in the counter and policer clusters, whose bank
+       channels hold engine registers too. The reach report on the final
+       DEF gives at most 10.45 um where the bound is 12 um and 20.79 um in
+       the clusters (bound 25 um).
+     - ``make check-spares-1200``, run 45
+   * - E5
+     - low
+     - From the LEF a group is 7.72 um of row and 2.09 um2, not the
+       planned 7.2 um and 1.95 um2.
+     - The figures come from the LEF. The detailed placement step reports
+       134 groups, 2,144 cells and 279.4 um2 (2.86% of the cell area at
+       placement).
+     - the detailed placement step's ``spares.rpt``, run 45

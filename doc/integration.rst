@@ -14,8 +14,9 @@ the project's runs gives the commit.
 The 1,200 MHz grade
 -------------------
 
-Release 2.0 is the block's 1,200 MHz grade, ``core_clk`` at 0.833 ns, and
-release 2.1 replaces it with the power recovered (see `Release 2.1`_). It drops
+Release 2.0 is the block's 1,200 MHz grade, ``core_clk`` at 0.833 ns,
+release 2.1 replaces it with the power recovered (see `Release 2.1`_), and
+release 2.2 adds spare cells to release 2.1 (see `Release 2.2`_). It drops
 into release 1.1's place, and the following are the same in both grades:
 
 * the abstract (``views/redondo_ppe_1200/redondo_ppe.lef`` equals
@@ -53,6 +54,74 @@ compares each model with flat timing (2.7, 2.7 and 2.8 ps at SS, TT and FF).
 The chip must take the timing views of the grade that it runs: release 1.1's
 models close at 941 ps, and the grade's constraints hold every one-cycle bound
 at 833 ps.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells for changes in metal and vias
+alone. The RTL, the synthesized netlist, the function, the abstract (the LEF
+equals release 1.1's byte for byte), ports, pins, pin order, outline, cycle
+behaviour, the port, ring and scan budgets, the macro port gates and the shift
+mode are those of release 2.1. The layout is placed and routed anew, so the
+clock tree, the timing views and the figures below are release 2.2's own.
+
+Each spare group holds 16 cells in two adjacent rows, 7.72 um of row and
+2.09 um2 in all:
+
+========================================  =========  ===========================================
+Cells                                     Threshold  Use
+========================================  =========  ===========================================
+2 ``INVx2``, 2 ``BUFx4``                  SLVT       polarity, a repaired or split net
+2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, SLVT       an added term in a next state or an enable;
+``OAI22x1``, ``AO22x1``                              ``AO22x1`` with an inverter is a select
+``XOR2x1``                                SLVT       a compare or parity bit
+2 ``SDFHx1``                              RVT        a flag or a retimed bit in a register
+``TIELOx1``, ``TIEHIx1``                  RVT        the group's ties, and constants
+========================================  =========  ===========================================
+
+Every instance is named ``spare_gNNN_CELL_K`` (for example
+``spare_g047_ao22x1_0``), and ``spare_*`` is the one pattern that the scan
+stitch, the clock-tree stage and the project's checks use. Every input, the
+flops' clock, data, scan input and scan enable included, is on the group's
+net ``spare_gNNN_tie_lo`` from its ``TIELOx1``, and every output is open. The
+spares are fixed and marked do-not-touch in the final database, are on no scan
+chain and are no clock sinks, and show in the timing views and the power only
+as leakage. A metal-only change takes a cell by cutting its inputs from the
+tie net and wiring them and its output in metal and vias; it must keep every
+base layer, fill included, as sign-off ``frozen`` with ``base_layers`` checks.
+
+The groups lie on grids found from the placed macros and the core edges. The
+detailed placement step lists every spare with its place in
+``detailed/reports/spares.tsv``, and ``runs/spares_1200.png`` shows them.
+
+=================  =======  ============================================  ===========
+Region             Groups   Grid                                          Reach bound
+=================  =======  ============================================  ===========
+ingress strip      12       one column, a group every 10.3 um             12 um
+counter cluster    12       25 x 20 um, in the bank channels and the band 25 um
+engine ring        70       12 x 12 um                                    12 um
+policer cluster    12       25 x 20 um, as the counter cluster            25 um
+around delay line  16       12 x 12 um, points on a macro dropped         12 um
+egress strip       12       one column east of the delay line             12 um
+=================  =======  ============================================  ===========
+
+For the chip the change is this:
+
+* Power at the workload is 130.5 mW at TT (release 2.1: 129.7 mW), of which
+  the spares draw 0.02 mW of leakage and the rebuilt clock tree most of the
+  rest (run 45). The static drop stays 2.28% on ``VDD`` and 1.86% on ``VSS``.
+* The timing views of release 2.2 replace release 2.1's. The tree was built
+  anew, and the mean ``core_clk`` arrival at the registers is 334.2, 238.0 and
+  183.8 ps at SS, TT and FF, 13 to 20 ps later than release 2.1's, so the
+  chip's tree must be balanced again against the new models. The models
+  carry 3.41, 2.92 and 2.89 mW of leakage, and their check against flat
+  timing gave 3.4, 2.7 and 2.9 ps.
+* Port slack at SS is +132.7 ps on the west inputs, +120.3 ps on the east
+  outputs and +52.2 ps on the timestamp, and the port registers lie within
+  15.3 ps of the mean arrival.
+* The final netlist holds the 2,144 spare cells, 134 tie nets and no other
+  change, so the scan chains, their lengths and the flush are those of
+  release 2.1.
 
 Release 2.1
 -----------

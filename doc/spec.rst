@@ -1045,7 +1045,8 @@ release 2.0's in seven files: the two macro wrappers, the table (which passes
 its registered ``in_valid`` to the delay line) and the top. Release 1.1 keeps
 its own copies of all seven, and of the engine, in ``release/1.1``. Release
 2.0 is rebuilt by checking out its commit, since its RTL is no longer in the
-checkout.
+checkout. Release 2.2 has the RTL of release 2.1 and adds spare cell groups in
+the layout alone, which the integration notes describe.
 
 ==========================  ===========================  =====================
 Register or port            Clock gate enable            Loads or clocks when

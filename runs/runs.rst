@@ -82,6 +82,13 @@ run    content                      stage       WNS       TNS       hold    over
        by mode
 42     release 2.1 layout, power    power       n/a       n/a       n/a     n/a       n/a    10,569   r12
        by mode
+43     release 2.2, spare flop      final       +19.3     0         +8.1    0         0      10,839   r13
+       clocks open
+44     release 2.2, spares tied,    final       +25.7     0         +6.8    0         0      10,839   r13
+       own build folder
+45     release 2.2 layout,          sign-off    +33.1     0         +5.7    0         0      10,839   r13
+       ``--record``
+46     CI, commit 561215b           detailed    n/a       n/a       n/a     n/a       n/a    n/a      r13
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -122,3 +129,9 @@ model. Run 37, on the same layout from a clone of commit 1fda5ad, ended in SIGNO
 2.1's figures to ``signoff.csv``. Run 38 ran two clean clones of the release commit side by side, one for
 each grade; its row gives release 1.1's figures. Run 39 is the release run of release 2.1. Run 40 timed release 2.0's layout again for its macro input hold, and runs 41 and 42 are ``make
 power-modes`` on the layouts of release 2.0 and 2.1.
+
+Runs 43 to 46 concern release 2.2, the spare cells of the grade. Run 43 laid out the first spare step, whose
+flops' clock pins were left open, and its sign-off was stopped after ``structure`` failed on them. Run 44
+laid out the fixed step in a build folder of its own, and run 45 rebuilt the working build with the same
+final DEF and ran a whole sign-off with ``--record``. Slack of runs 43 and 44 is the flow's own final report.
+Run 46 is CI on the commit of the spare step.

@@ -23,17 +23,17 @@ redondo_ppe_1200,bench_latency_longest,12
 redondo_ppe_1200,bench_latency_shortest,12
 redondo_ppe_1200,bench_sustained_end_ns,10623
 redondo_ppe_1200,bench_sustained_start_ns,629
-redondo_ppe_1200,cell_area_um2,10569.2
+redondo_ppe_1200,cell_area_um2,10838.6
 redondo_ppe_1200,core_area_um2,30848.9
 redondo_ppe_1200,die_area_um2,32481.9
 redondo_ppe_1200,excepted_endpoints,588
 redondo_ppe_1200,exceptions,18
-redondo_ppe_1200,hold_slack_ns,0.0066
+redondo_ppe_1200,hold_slack_ns,0.005736
 redondo_ppe_1200,latency_spread,0
 redondo_ppe_1200,max_delays_ns,0.833
 redondo_ppe_1200,period_ns,0.833
-redondo_ppe_1200,power_mw,129.65
-redondo_ppe_1200,setup_slack_ns,0.036821
+redondo_ppe_1200,power_mw,130.493
+redondo_ppe_1200,setup_slack_ns,0.03312
 redondo_ppe_1200,synth_cells,51287
 redondo_ppe_1200,timed_endpoints,59812
-redondo_ppe_1200,wire_length_um,597400
+redondo_ppe_1200,wire_length_um,597704

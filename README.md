@@ -5,17 +5,66 @@ context it hashes the 128-bit flow key to one of 1,024 flows, updates that flow'
 its policer, and writes the new counts and the policer color into the first beat. Contexts leave in order, each
 after exactly 12 cycles, at up to one context every two cycles. It comes in two speed grades with the same
 ports, pins, outline and cycle behaviour: 531 million contexts per second at 1,062.5 MHz (release 1.1) and
-600 million at 1,200 MHz (release 2.1, which draws 129.7 mW at the workload where release 2.0 drew 230.1 mW).
-Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
+600 million at 1,200 MHz (release 2.2, which carries spare cells for changes in metal alone, on release 2.1,
+which draws 129.7 mW at the workload where release 2.0 drew 230.1 mW). Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
 order. The block is implemented flat in ASAP7 with 22 macros.
 
 ![Routed layout of the 1,200 MHz grade, 254 x 127 um](runs/layout_1200.png)
 
 The routed layout above is drawn by `make picture-final-1200` from the final DEF of the 1,200 MHz grade, and
 [runs/layout.png](runs/layout.png) by `make picture-final` from release 1.1's. Both have the same regions, west to east:
-ingress, counter table banks, engine ring, policer table banks, delay line and egress.
+ingress, counter table banks, engine ring, policer table banks, delay line and egress. The map below, drawn by
+`make spare-map-1200`, shows release 2.2's spare groups in red over the macros (grey) and the registers (blue).
+
+![Spare groups of release 2.2](runs/spares_1200.png)
 
 ## Status
+
+### Release 2.2, 1,200 MHz
+
+Release 2.2 is release 2.1 with 134 spare cell groups, so that a later change of function can be made in
+metal and vias alone. The RTL, the synthesized netlist, the function, the abstract (release 1.1's), the cycle
+behaviour, the clock structure and the macro port gates are those of release 2.1. The detailed placement
+step makes the groups on grids found from the placed macros and the core edges, and fixes them after
+legalization, so that no later stage moves, resizes, removes or uses them. Each group holds two each of
+`INVx2`, `BUFx4`, `NAND2x1` and `NOR2x1`, one each of `AOI22x1`, `OAI22x1`, `AO22x1` and `XOR2x1` (SLVT),
+two `SDFHx1`, a `TIELOx1` and a `TIEHIx1` (RVT), every input on the group's low tie and every output open.
+The [integration notes](doc/integration.rst) say where the spares are and how a change takes them, and
+[runs/r13_spare_cells.rst](runs/r13_spare_cells.rst) gives their placement, reach, what-if and the before
+and after against release 2.1. The figures below come from run 45, a whole sign-off run with `--record` on
+the release layout that ended in SIGNOFF PASS (excerpts in [runs/spares/](runs/spares/)).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| spare groups | about 116 groups, 1,860 cells, 240 um2 | 134 groups, 2,144 cells, 279.4 um2 (ingress 12, counter cluster 12, engine ring 70, policer cluster 12, around the delay line 16, egress 12) | detailed placement step's `spares.rpt`, run 45 |
+| spares kept | every spare where detailed placement left it, inputs tied, outputs open | 2,144 of 2,144, 0 findings | `make check-spares-1200`, run 45 |
+| reach, engine ring, ingress, delay line, egress | at most 12 um | at most 10.45 um (95th percentile 5.78 to 7.88 um) | `make check-spares-1200`, run 45 |
+| reach, counter and policer clusters | at most 25 um | 14.26 and 20.79 um | `make check-spares-1200`, run 45 |
+| spare select in the worst update paths, SS | 0 ps or more | counter update +5.2 to +40.8 ps; policer update -3.9 to +5.7 ps, four of five missing (listed) | `make spare-whatif-1200`, run 45 |
+| power at the workload, TT | at most 150 mW | 130.5 mW (release 2.1: 129.7 mW), spares 0.02 mW | sign-off `power`, `scripts/power_split`, run 45 |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +33.1 ps func, +580.2 ps shift | sign-off `slack`, run 45 |
+| setup at TT and FF | 0 ps or more | +134.0 ps and +177.1 ps | sign-off `slack`, run 45 |
+| hold at SS, TT and FF | 0 ps or more | +26.1, +15.5 and +5.7 ps | sign-off `slack`, run 45 |
+| port budgets 425, 470 and 515 ps | met | +132.7 ps west, +120.3 ps east, +52.2 ps timestamp | sign-off `slack` tables, run 45 |
+| port registers from the mean clock arrival | at most 41.65 ps | 15.3 ps at SS, 11.5 at TT, 9.4 at FF | sign-off `clocks`, run 45 |
+| macro clock pins from the registers' mean | within 10 ps late | -27.4 to +6.2 ps at SS, -17.1 to -1.5 ps at FF | `make macro-clocks-1200`, run 45 |
+| worst macro input hold at FF | 0 ps or more | +13.7 ps | `make macro-clocks-1200`, run 45 |
+| SLVT share of cells, spares counted | at most 35% | 12.2% synthesized, 9.4% final | `scripts/check_slvt`, run 45 |
+| static drop per rail, macros at 3.4 and 1.7 mW | at most 3% | VDD 2.28%, VSS 1.86% (estimate) | sign-off `ir`, run 45 |
+| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, run 45 |
+| first beat out after first beat in | 12 cycles, equal | 12 in every run, spread 0 | bench figures, sign-off `goals`, run 45 |
+| throughput | 500 contexts per 1,000 cycles | 500 | bench `contexts_per_kcycle`, run 45 |
+| abstract against release 1.1 | ports, pins, pin order, outline equal | 0 changes; LEF equal byte for byte, pin order equal | sign-off `frozen`, run 45; `make check-views-1200` |
+| bench on RTL and both netlists, the final one with the spares | every run passes | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 45 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 45 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants`, run 45 |
+| equivalence, faults | equal, every fault caught | equal; 16 of 16 | sign-off `equiv`, `faults`, run 45 |
+| Liberty model against flat timing | within 5 ps | 3.4 ps at SS, 2.7 at TT, 2.9 at FF | `make check-model-1200`, run 45 |
+| utilization after routing | reported, about 51.6% planned | 51.7% (release 2.1: 50.8%) | `scripts/check_utilization` on the final DEF, run 45 |
+
+The clock tree was built anew on the new placement, so the mean `core_clk` arrival at the registers is 13
+to 20 ps later than release 2.1's and the chip must take release 2.2's timing views. The leakage is 2.93 mW
+at TT (release 2.1: 2.91 mW), and the models carry 3.41, 2.92 and 2.89 mW at SS, TT and FF.
 
 ### Release 2.1, 1,200 MHz
 
@@ -67,8 +116,9 @@ Utilization after routing is 50.8% (cells and macros over the core, `scripts/che
 50.7% for release 2.0. The block leaks 2.90 mW at TT, of which 2.84 mW is the register files', and the
 timing models now carry that figure for each corner.
 
-Release 2.0 (commit 3a8592e) is rebuilt and signed off by `git checkout 3a8592e && make signoff-1200`. Its
-RTL is no longer in this checkout.
+Release 2.1 (commit 4f52778) is rebuilt and signed off by `git checkout 4f52778 && make signoff-1200`, and
+release 2.0 (commit 3a8592e) by `git checkout 3a8592e && make signoff-1200`. Release 2.0's RTL is no longer
+in this checkout.
 
 ### Release 2.0, 1,200 MHz
 
@@ -186,6 +236,11 @@ What stays open, each with its reason in the documents named:
 - Release 2.1's power is half the fixed macro estimate of the limits (64.6 mW), which does not follow the
   gates. Its idle and quarter-rate figures come from the project's own stimulus, and the review of its RTL
   change was a lockstep simulation against release 2.0's RTL, not a formal proof.
+- A spare select does not fit in time in the engines' worst update paths of release 2.2 (design review E1):
+  the what-if misses by 2.0 to 11.5 ps on the five worst policer update endpoints and by 6.4 ps on one
+  counter update endpoint, so `make signoff-1200` counts `spare-whatif` as failed. The what-if is a timer
+  estimate on the update classes alone, and the reach is measured to a group's box
+  ([runs/r13_spare_cells.rst](runs/r13_spare_cells.rst)).
 
 The one list of open items is `tb/pending`, which sign-off reads for both configurations; it holds no row.
 
@@ -197,7 +252,7 @@ The one list of open items is `tb/pending`, which sign-off reads for both config
 | [doc/interface.rst](doc/interface.rst) | ports, context format, register ring, commands, resets and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [views/](views/) | hand-off views of release 1.1 and, in `views/redondo_ppe_1200/`, of release 2.1: abstract, timing models with leakage, constraints by mode and corner, pin order |
+| [views/](views/) | hand-off views of release 1.1 and, in `views/redondo_ppe_1200/`, of release 2.2: abstract, timing models with leakage, constraints by mode and corner, pin order |
 | [model/README.rst](model/README.rst) | protocol models |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 | [runs/](runs/) | run table, run records and sign-off report excerpts |
@@ -220,8 +275,9 @@ them, on small inputs), the sign-off groups lock, design, bench, coverage and mu
 lock, design and bench groups of the 1,200 MHz grade (the locked bench at 0.833 ns), the release 1.0 flow
 through global placement with its constraint, macro and supply checks, the equivalence of that netlist with
 the release 1.0 RTL, `signoff run --early` on the synthesized netlist and the placed layout, the floorplan,
-utilization, SLVT and bank-depth checks, and then the 1,200 MHz grade's flow through global placement with
-the same `--early` runs and checks.
+utilization, SLVT and bank-depth checks, and then the 1,200 MHz grade's flow through detailed placement,
+where its spares are made, with the same `--early` runs and checks and `scripts/check_spares` on the placed
+layout.
 
 Other targets:
 
@@ -242,6 +298,9 @@ Other targets:
 | `make check-xprop` | four-state simulation: no control output unknown after either reset |
 | `make scan-flush` | shift a pattern through all nine chains of the final netlist |
 | `make macro-clocks-1200` | each macro clock pin's arrival against the registers' mean at SS and FF, and the worst hold of its inputs at FF, on the routed layout |
+| `make check-spares-1200` | every spare of the final layout where detailed placement left it, tied and open, and the reach from each register to the nearest group by region |
+| `make spare-whatif-1200` | the nearest spare `AO22x1` put in each of the five worst counter and policer update paths, timed at SS on the final database in memory |
+| `make spare-map-1200` | the map of the spare groups, `runs/spares_1200.png` |
 | `make power-modes-1200` | power of the final layout with no context, at a quarter of the full rate and at the full rate, from a simulation of the final netlist |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder, and one
