@@ -83,7 +83,7 @@ $(eval $(call pnr_stage,global,flow/place.tcl,$(BUILD)/scan/scan.odb,$(SDC_FUNC)
 $(BUILD)/global/global.odb: export PLACE_STEP = global
 
 $(eval $(call pnr_stage,detailed,flow/place.tcl,$(BUILD)/global/global.odb,$(SDC_FUNC) $(RC_FILE) $(SPARE_SCRIPTS),\
-  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET $(SPARE_SETTINGS)))
+  SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POWER_NET GROUND_NET SPARE_GROUP $(SPARE_SETTINGS)))
 $(BUILD)/detailed/detailed.odb: export PLACE_STEP = detailed
 
 # timing by path group at placement

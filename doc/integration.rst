@@ -98,10 +98,10 @@ detailed placement step lists every spare with its place in
 Region             Groups   Grid                                          Reach bound
 =================  =======  ============================================  ===========
 ingress strip      12       one column, a group every 10.3 um             12 um
-counter cluster    12       25 x 20 um, in the bank channels and the band 25 um
-engine ring        70       12 x 12 um                                    12 um
-policer cluster    12       25 x 20 um, as the counter cluster            25 um
-around delay line  16       12 x 12 um, points on a macro dropped         12 um
+counter cluster    12       27.4 x 20.5 um, channels and middle band     25 um
+engine ring        70       12.8 x 12.3 um                                12 um
+policer cluster    12       27.4 x 20.5 um, as the counter cluster       25 um
+around delay line  16       9.7 x 12.3 um, points on a macro dropped      12 um
 egress strip       12       one column east of the delay line             12 um
 =================  =======  ============================================  ===========
 

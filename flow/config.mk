@@ -78,8 +78,10 @@ export PLACE_DENSITY = 0.64
 export PLACE_SEED = 1
 
 # Spare cells go by this one name pattern, which the scan stitch, the clock-tree stage and the floorplan
-# check leave out. Only the 1,200 MHz grade has them (SPARE_GROUP below).
+# check leave out. Only the 1,200 MHz grade has them (SPARE_GROUP below). The empty default is set here
+# because the grade's make exports its list to the release 1.1 build that it starts.
 export SPARE_CELLS = spare_*
+export SPARE_GROUP =
 
 # Speed grade. 1062 is release 1.1 at 1,062.5 MHz: release 1.0 laid out from its own RTL, then the
 # functional ECO of release 1.1's RTL (mk/eco.mk). 1200 is the 1,200 MHz grade: the current RTL laid out
@@ -118,7 +120,7 @@ export SPARE_MOVE_LIMIT = 3
 # what a spare select costs the worst update endpoints
 export SPARE_SELECT = AO22x1_ASAP7_75t_SL
 export WHATIF_ENDPOINTS = 5
-SPARE_SETTINGS = SPARE_GROUP SPARE_TIE_LOW SPARE_RING_PITCH SPARE_BAND_PITCH SPARE_STRIP_PITCH SPARE_MOVE_LIMIT \
+SPARE_SETTINGS = SPARE_TIE_LOW SPARE_RING_PITCH SPARE_BAND_PITCH SPARE_STRIP_PITCH SPARE_MOVE_LIMIT \
   COUNTER_BANKS POLICER_BANKS LINE_RAMS MACRO_HALO
 SPARE_SCRIPTS = flow/spares.tcl flow/spares_fixed.tcl
 endif

@@ -58,8 +58,8 @@ set regions [list \
   [list delay_line [expr {[lindex $policer 2] + $halo}] $core_bottom [expr {[lindex $line 2] + $halo}] $core_top $ring_x $ring_y 12] \
   [list egress [expr {[lindex $line 2] + $halo}] $core_bottom $core_right $core_top 0 $strip_y 12]]
 
-# The reach is judged on boxes that tile the core, with the halo strips between regions given to the
-# clusters, so that no register goes unjudged.
+# The reach is judged on boxes that tile the core, halo strips included, so that no register goes
+# unjudged.
 set reach_edges [list $core_left [lindex $counter 0] [lindex $counter 2] [lindex $policer 0] [lindex $policer 2] \
   [expr {[lindex $line 2] + $halo}] $core_right]
 
