@@ -43,9 +43,9 @@ Run 45, the detailed placement step's report::
 
 At placement the spares cost little. With the same flow and settings, the
 timing by path group at detailed placement (``flow/report_groups.tcl``,
-ideal clocks, placement parasitics) changes by at most 1.1 ps, and 27
-endpoints lie within 20 ps of missing against 26 (excerpt in
-``runs/spares/run45_placement_groups.txt``):
+ideal clocks, placement parasitics) changes by at most 1.1 ps. Of 29,896
+endpoints, 27 lie within 20 ps of missing against 26, and 234 within 50 ps in
+both (excerpt in ``runs/spares/run45_placement_groups.txt``):
 
 ================  ===========  ===========
 Group, WNS ps     release 2.1  release 2.2
@@ -66,6 +66,15 @@ report. ``runs/spares_1200.png`` (``make spare-map-1200``) draws the groups in
 red over the macros and the registers, and shows groups in the empty middle of
 the counter cluster and along the engine ring's south edge, where no register
 is near.
+
+.. image:: spares_1200.png
+   :alt: spare groups of release 2.2 in red over the macros and the registers
+
+The routed layout of release 2.2 is ``runs/layout_1200.png``
+(``make picture-final-1200``).
+
+.. image:: layout_1200.png
+   :alt: routed layout of release 2.2
 
 First layout
 ------------
@@ -189,6 +198,55 @@ from ``make check-slvt-1200``, ``scripts/check_utilization`` and
 and ``make check-model-1200`` on run 45's layout. Release 2.1's clock tree and
 arrival figures come from run 38's clean clone of its release commit, whose
 final DEF equals run 35's.
+
+Release
+-------
+
+Run 47, ``signoff run signoff/redondo_ppe_1200.toml --release`` on the first
+candidate, commit 7953025, ended in SIGNOFF PASS with nothing open, the record
+held to run 45's figures (``runs/spares/run47_release_verdict.txt``)::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS redondo_ppe_1200: 32 passed; not applicable: antenna, levels
+
+Run 48, a clean clone of that commit, built the grade with the working
+build's final DEF but stopped in release 1.1's part of ``make signoff-1200``::
+
+   eco_diff: endpoint spare_g000_sdfhx1_0/D is in build/redondo_ppe/final/final.v and not in build/redondo_ppe/eco_synth/redondo_ppe.v (268 differ in all)
+
+The grade's make exports its spare list, and the release 1.1 build that it
+starts took the list from the environment and put spares into release 1.0's
+layout. In the working build release 1.1 had been built by its own make, so
+its final DEF stayed dd8c6e7f. Commit cc60343 sets the list empty for every
+grade unless the grade's settings give it, and makes it an input of the
+detailed placement stage, so a list that reaches another grade would rebuild
+that stage. It changes no input of the grade's sign-off. Run 50, the release
+run on commit cc60343, ended in SIGNOFF PASS with 32 passed and nothing open
+(``runs/spares/run50_release_verdict.txt``).
+
+CI (``.ci/run`` in a clean clone with an empty home) passed 17 of 17 steps on
+commit 561215b in 25.6 minutes and on commit 7953025 in 25.3 minutes, each
+beside a sign-off run (run 46), and on commit cc60343 passed 17 of 17 steps in 26.7 minutes beside
+the release run.
+
+Run 49 cloned commit cc60343 and ran ``make signoff-1200`` and then ``make
+signoff`` with nothing else running on the machine
+(``runs/spares/run49_clean_clone.txt``):
+
+=====================  ==========  =======  ===================================
+Target                 Steps       Minutes  Final DEF (MD5)
+=====================  ==========  =======  ===================================
+``make signoff-1200``  14 of 15    78.8     release 1.0 e9ec1af5, release 1.1
+                                            dd8c6e7f, release 2.2 4bbc5825
+``make signoff``       12 of 12    62.1     release 1.0 e9ec1af5, release 1.1
+                                            dd8c6e7f
+=====================  ==========  =======  ===================================
+
+All three final DEFs equal the working build's. The grade's sign-off in the
+clone passed with 31 (lock is not applicable outside the project's checkout),
+and the one failed step is ``spare-whatif``, with the same four misses as run
+45. Release 1.1's sign-off passed with 31, and its model check gave 3.6, 3.3
+and 3.2 ps.
 
 Not checked
 -----------

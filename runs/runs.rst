@@ -88,7 +88,16 @@ run    content                      stage       WNS       TNS       hold    over
        own build folder
 45     release 2.2 layout,          sign-off    +33.1     0         +5.7    0         0      10,839   r13
        ``--record``
-46     CI, commit 561215b           detailed    n/a       n/a       n/a     n/a       n/a    n/a      r13
+46     CI, commits 561215b and      detailed    n/a       n/a       n/a     n/a       n/a    n/a      r13
+       7953025
+47     release 2.2, commit          sign-off    +33.1     0         +5.7    0         0      10,839   r13
+       7953025, ``--release``
+48     clean clone, commit          synthesis   n/a       n/a       n/a     n/a       n/a    n/a      r13
+       7953025, stopped
+49     clean clone, commit          sign-off    +33.1     0         +5.7    0         0      10,839   r13
+       cc60343
+50     release 2.2, commit          sign-off    +33.1     0         +5.7    0         0      10,839   r13
+       cc60343, ``--release``
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -130,8 +139,12 @@ model. Run 37, on the same layout from a clone of commit 1fda5ad, ended in SIGNO
 each grade; its row gives release 1.1's figures. Run 39 is the release run of release 2.1. Run 40 timed release 2.0's layout again for its macro input hold, and runs 41 and 42 are ``make
 power-modes`` on the layouts of release 2.0 and 2.1.
 
-Runs 43 to 46 concern release 2.2, the spare cells of the grade. Run 43 laid out the first spare step, whose
+Runs 43 to 50 concern release 2.2, the spare cells of the grade. Run 43 laid out the first spare step, whose
 flops' clock pins were left open, and its sign-off was stopped after ``structure`` failed on them. Run 44
 laid out the fixed step in a build folder of its own, and run 45 rebuilt the working build with the same
 final DEF and ran a whole sign-off with ``--record``. Slack of runs 43 and 44 is the flow's own final report.
-Run 46 is CI on the commit of the spare step.
+Run 46 is CI on the commit of the spare step and on the first candidate, and run 47 is the release run of
+that candidate. Run 48, a clean clone of it, stopped when release 1.1's part of ``make signoff-1200`` took
+the grade's spare list. Run 49 ran ``make signoff-1200`` and then ``make signoff`` in a clean clone
+of commit cc60343 with nothing else running, and run 50 is the release run of release 2.2, beside CI on the
+same commit.

@@ -22,6 +22,15 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 
 ### Release 2.2, 1,200 MHz
 
+Release 2.2 is commit cc60343. `signoff run signoff/redondo_ppe_1200.toml --release` on it ended in
+SIGNOFF PASS with 32 passed and nothing open (run 50), as it had on the first candidate, commit 7953025
+(run 47), whose clean clone could not build release 1.1 (run 48). In a clean clone of commit cc60343, with
+nothing else running, `make signoff-1200` rebuilt release 1.0, release 1.1 and the grade with the final
+DEFs of the working build (MD5 e9ec1af5, dd8c6e7f and 4bbc5825) and passed 14 of its 15 steps in 78.8
+minutes, the failed step being the listed what-if miss below, and `make signoff` then passed all 12 steps
+of release 1.1 in 62.1 minutes (run 49). Release 2.1 is rebuilt by `git checkout 4f52778 && make
+signoff-1200`, and release 2.0 by `git checkout 3a8592e && make signoff-1200`.
+
 Release 2.2 is release 2.1 with 134 spare cell groups, so that a later change of function can be made in
 metal and vias alone. The RTL, the synthesized netlist, the function, the abstract (release 1.1's), the cycle
 behaviour, the clock structure and the macro port gates are those of release 2.1. The detailed placement
