@@ -16,9 +16,11 @@ export RTL_FILES
 
 # Release 1.0 is laid out from its own RTL, which differs from release 1.1's in the ring node alone.
 # Release 1.1 is that layout with the functional ECO of its RTL (mk/eco.mk). The 1,200 MHz grade is laid
-# out from its own RTL.
+# out from release 2.2's RTL, which differs from release 2.3's in the refill and the control alone; release
+# 2.3 is that layout with the metal-only change of its RTL (mk/metal.mk).
+RELEASE_2_2_FILES = ppe_refill.sv ppe_control.sv
 ifeq ($(GRADE),1200)
-BASE_RTL_FILES := $(RTL_FILES)
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(RELEASE_2_2_FILES)),release/2.2/$(notdir $(file)),$(file)))
 else
 BASE_RTL_FILES := $(patsubst rtl/ppe_ring_node.sv,release/1.0/ppe_ring_node.sv,$(RTL_FILES))
 endif
@@ -146,8 +148,10 @@ clean-flow:
 # later stages, which build on the stage rules above
 -include mk/backend.mk
 ifeq ($(GRADE),1200)
-.PHONY: gds
-gds: $(BUILD)/final/$(DESIGN).gds
+.PHONY: gds gds-2.2
+gds: $(BUILD)/metal/$(DESIGN).gds
+gds-2.2: $(BUILD)/final/$(DESIGN).gds
+-include mk/metal.mk
 else
 -include mk/eco.mk
 endif
@@ -157,7 +161,7 @@ endif
 # the 1,200 MHz grade's targets from the top: make signoff-1200 is make GRADE=1200 signoff, and so on
 GRADE_TARGETS = place gds views check-views check-model signoff signoff-run picture-final ci-flow check-early \
   check-floorplan check-utilization check-slvt check-bank-depth macro-clocks power-modes check-spares check-spares-placed \
-  spare-whatif spare-map check-floorplan-final
+  spare-whatif spare-map check-floorplan-final metal-synth metal-patch metal-proof metal test-metal-proof-bad
 .PHONY: $(addsuffix -1200,$(GRADE_TARGETS))
 $(addsuffix -1200,$(GRADE_TARGETS)):
 	@$(MAKE) --no-print-directory GRADE=1200 $(patsubst %-1200,%,$@)

@@ -9,11 +9,11 @@
     "release/1.1/ppe_line_ram.sv",
     "release/1.1/ppe_ingress.sv",
     "release/1.1/ppe_table.sv",
-    "rtl/ppe_refill.sv",
+    "release/2.2/ppe_refill.sv",
     "release/1.1/ppe_engine.sv",
     "release/1.1/ppe_delay_line.sv",
     "release/1.1/ppe_egress.sv",
-    "rtl/ppe_control.sv",
+    "release/2.2/ppe_control.sv",
     "rtl/ppe_ring_node.sv",
     "release/1.1/redondo_ppe.sv"
   ],
@@ -54,6 +54,7 @@
     ],
     "seconds": 40,
     "timescale": "1ps/1ps",
+    "defines": {"PPE_RULES": "11"},
     "plusargs": [
       "+test=workload",
       "+test=random",

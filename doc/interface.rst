@@ -269,9 +269,19 @@ byte), the time of the last update ``time`` (32 bits) and a profile number
 
 * ``C = committed * 256``, ``E = excess * 256``, ``L = length * 256``
 * ``elapsed = (ts - time) mod 2^32``
-* ``refill`` is unlimited if ``elapsed`` is 2^31 or more, else
-  ``elapsed * rate``
+* ``refill`` as in the table below
 * ``avail = min(level + refill, C)``
+
+==========  =======================  ======================  ==================
+Rate        Elapsed                  Refill, release 2.3     Refill, releases
+                                                             1.1 and 2.2
+==========  =======================  ======================  ==================
+0           any                      0                       0 below 2^31,
+                                                             unlimited from
+                                                             2^31
+1 or more   below 2^31               ``elapsed * rate``      ``elapsed * rate``
+1 or more   2^31 or more             unlimited               unlimited
+==========  =======================  ======================  ==================
 
 ========================  ======  ================
 Condition                 Color   New level
@@ -284,8 +294,7 @@ otherwise                 red     ``avail``
 A red frame is not charged. The new entry holds the new level, ``time = ts``
 and the context's profile number. The first policed context of a flow after
 initialization finds a full bucket (``avail = C``) because the initial level
-exceeds any committed burst. A rate of zero refills a bucket only after an
-idle time whose ``elapsed`` is 2^31 ticks or more.
+exceeds any committed burst.
 
 The following sequence on one flow uses a profile with rate 256 (one byte a
 tick), committed burst 1,000 and excess burst 500, and frames of 600 bytes.
@@ -297,6 +306,17 @@ first    t       1,000 (full bucket)           green   400
 second   t+100   min(400 + 100, 1,000) = 500   yellow  -100
 third    t+100   -100                          red     -100
 =======  ======  ============================  ======  ===============
+
+In release 2.3 a rate of zero never refills a bucket, whatever the idle time.
+A profile with rate zero gives a flow a one-time allowance of its committed
+and excess burst, once after initialization or after its entry is written
+anew, and must then hold the flow red once the allowance is spent. An idle
+time must not restore it. In releases 1.1 and 2.2 an ``elapsed`` of 2^31 ticks
+or more gives a full bucket at every rate, so a flow at rate zero that stays
+idle that long is given its whole allowance again. Releases 1.0, 2.0 and 2.1
+follow the rules of releases 1.1 and 2.2. Control software reads the revision
+word (``STATS_READ`` index 3) to tell the releases apart before it uses a rate
+of zero.
 
 Because ``elapsed`` is taken modulo 2^32, a flow that has been idle for
 ``k * 2^32 + d`` ticks with ``k >= 1``, ``d < 2^31`` and
@@ -416,8 +436,8 @@ answered with status 2 and their data echoed.
      - done when the zero has been written to the table
    * - 5
      - ``STATS_READ``
-     - 0, 1 or 2
-     - status counter read into bits 31:0, bits 63:32 zero
+     - 0 to 1023
+     - status counter or revision word read into bits 31:0, bits 63:32 zero
      - done when the result register holds it
    * - 8
      - ``STATUS``
@@ -443,14 +463,32 @@ Bits      Profile data (``PROFILE_WRITE`` and ``PROFILE_READ``)
 63        meter enable
 ========  ======================================================
 
-======  ==========================================================
-Index   Status counter (32 bits, wrapping, zero after core reset)
-======  ==========================================================
-0       contexts accepted, metered or not
-1       first beats and lone second beats dropped as malformed
-2       contexts accepted but not metered during initialization
-other   reads zero
-======  ==========================================================
+=========  =============================================================
+Index      ``STATS_READ`` word
+=========  =============================================================
+0          contexts accepted, metered or not
+1          first beats and lone second beats dropped as malformed
+2          contexts accepted but not metered during initialization
+3          revision word in release 2.3, zero in every earlier release
+4 to 1023  zero
+=========  =============================================================
+
+The status counters at indexes 0 to 2 are 32 bits wide, wrap, and are zero
+after a core reset. The revision word is a constant and no reset changes it.
+
+======  ======  ===========
+Bits    Field   Release 2.3
+======  ======  ===========
+31:16   zero    0
+15:8    major   2
+7:0     minor   3
+======  ======  ===========
+
+Release 2.3 therefore reads ``0x0000_0203`` at index 3. The word tells control
+software whether a profile with rate zero holds its flows red (release 2.3)
+or gives them a full bucket again after an idle time of 2^31 ticks (every
+release that reads zero there), and so whether rate zero is safe to use (see
+`Policer`_).
 
 ======  ================  ========================================================
 Bits    Status word       Meaning
@@ -616,8 +654,8 @@ and before ``done`` is seen set. Outside the window the outcome is fixed.
    * - ``PROFILE_READ`` and ``PROFILE_WRITE``
      - Executed in the order taken.
    * - ``STATS_READ`` and traffic
-     - The value lies between the count when the frame arrived and the count
-       when ``done`` is seen.
+     - A status counter lies between its count when the frame arrived and its
+       count when ``done`` is seen. The revision word does not change.
    * - Initialization and traffic
      - Contexts whose first beat arrives before initialization cycle 127 are
        not metered (see `Core reset alone`_).

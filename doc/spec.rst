@@ -62,7 +62,7 @@ Units
        registers
    * - ``ppe_control``
      - core side of the register ring, profile table (16 entries), counter
-       read and clear, status counters
+       read and clear, status counters and revision word
    * - ``ppe_ring_node``
      - ``ring_clk`` side of the ring, frame decode, command, status and result
        registers, request and acknowledge handshake with ``ppe_control``
@@ -421,9 +421,21 @@ widths below follow from them.
 * ``C - level`` is at most 268,434,944, below 2^28. For any rate of one or
   more, a refill of 2^28 ticks fills any bucket. ``elapsed`` is therefore
   saturated at 2^28 before the multiply without changing the result. The
-  product of 28 and 16 bits fits 44 bits. An ``elapsed`` of 2^31 or more sets
-  a separate full-bucket flag, which also covers rate 0.
+  product of 28 and 16 bits fits 44 bits.
 * Counts use a 24-bit incrementer and a 40-bit adder, both wrapping.
+
+Each engine's ``ppe_refill`` keeps the low 28 bits of ``elapsed`` for the
+multiply and registers the saturation flag ``product_saturated``, which forces a
+full refill. In release 2.3 the flag is ``elapsed_big & rate_nonzero``, set when
+``elapsed`` is 2^28 or more at a rate of one or more. A rate of zero gives a
+product of zero and never a full refill, as the interface specification
+requires, so that a profile of rate zero holds its flows red after their
+one-time allowance. Releases 1.1 and 2.2 take ``elapsed_full | (elapsed_big &
+rate_nonzero)``, where ``elapsed_full`` is set when ``elapsed`` is 2^31 or more,
+so the bucket is filled at rate zero too. At a nonzero rate the two terms give
+the same flag, because an ``elapsed`` of 2^31 or more is also 2^28 or more, and
+release 2.3 drops ``elapsed_full``. The refill and the color change only for a
+context at rate zero whose ``elapsed`` is 2^31 or more.
 
 The rate and both bursts come from the arriving context's profile, looked up at
 the ingress. The profile number kept in the entry is informational. A flow
@@ -495,13 +507,22 @@ counter read     snapshot in a free read cycle           snapshot in the
                                                          result register
 counter clear    clear request to the engines            two cycles after
                                                          ``clear_done``
-status read      status counter into the result          read
+status read      status counter, or at index 3 the       read
+                 revision word, into the result
                  register
 ===============  ======================================  =====================
 
 Reads and clears use only free bank cycles and the token's clear entry, so
 they never move the latency. The profile table and the status counters are
 reset by ``core_rst_n`` alone. A ring reset leaves the core's state as it is.
+
+The statistics select of ``ppe_control`` loads bits 31:0 of the result
+register with status counter 0, 1 or 2 for those indexes, with the constant
+revision word ``0x0000_0203`` (major 2 in bits 15:8, minor 3 in bits 7:0) for
+index 3 in release 2.3, and with zero for every other index. Releases 1.1 and
+2.2 give zero at index 3 as well. Control software reads the word to know
+whether rate zero is safe to use, since only release 2.3 holds a flow of rate
+zero red whatever its idle time.
 
 Handshake timing
 ~~~~~~~~~~~~~~~~
@@ -1014,7 +1035,7 @@ incremental global and detailed routing, and the rest of the wiring is kept.
 The 1,200 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 is the 1,200 MHz grade. It is laid out anew from the current RTL by
+Release 2.0 is the 1,200 MHz grade. It is laid out anew from its own RTL by
 the same stage scripts, run with ``GRADE=1200``, in ``build/redondo_ppe_1200``
 and against the grade's constraints and sign-off configuration. A functional ECO
 would not serve, because every engine path is resynthesized for the shorter
@@ -1024,7 +1045,7 @@ for rectangle from release 1.1's committed abstract, so the grade's abstract and
 pin order equal release 1.1's whatever its netlist, and sign-off's ``frozen``
 check compares ports, pins, pin order and outline with release 1.1's final DEF.
 
-The current RTL differs from release 1.1's in one place. The sign of committed
+Release 2.0's RTL differs from release 1.1's in one place. The sign of committed
 plus excess burst less the length, ``yellow_full``, is taken in cycle 4 from
 the cycle 3 difference ``C - L`` and ``E``, where release 1.1 adds all three in
 cycle 3. The context registers hold from dispatch until the engine's next
@@ -1039,7 +1060,7 @@ it.
 
 Release 2.1 of the grade gates the clock of every macro port and of the delay
 line's wide registers (see `Clocking`_ and `Delay line`_), with the same ports,
-pins, outline and cycle behaviour as release 2.0. The current RTL differs from
+pins, outline and cycle behaviour as release 2.0. Its RTL differs from
 release 2.0's in seven files: the two macro wrappers, the table (which passes
 ``scan_en`` to its banks), the delay line, the egress, the ingress (which passes
 its registered ``in_valid`` to the delay line) and the top. Release 1.1 keeps
@@ -1068,6 +1089,24 @@ The west input registers stay ungated. Their gate's enable would be
 ``in_valid`` itself, a new path from the port to a gate, and at the full rate
 they load in almost every cycle anyway.
 
+Release 2.3 of the grade changes the function in two places and is made on
+release 2.2's routed layout in the metal and via layers alone, with release
+2.2's spare cells. Its RTL differs from release 2.2's in two files.
+
+* ``ppe_refill``, in each of the ten engines. The saturation flag
+  ``product_saturated`` takes the elapsed-time term only with a nonzero rate,
+  ``elapsed_big & rate_nonzero``, where releases 1.1 and 2.2 have
+  ``elapsed_full | (elapsed_big & rate_nonzero)``. A rate of zero then never
+  refills (see `Policer and counter arithmetic`_).
+* ``ppe_control``. The statistics select gives the revision word
+  ``0x0000_0203`` at index 3, where releases 1.1 and 2.2 give zero (see
+  `Control`_).
+
+The ports, pins, cycle behaviour, latency and throughput do not change. Releases
+1.0, 1.1 and 2.2 keep the two files as they were before the change, in
+``release/2.2``, and their builds read those copies in place of the current
+files.
+
 Verification
 ------------
 
@@ -1075,14 +1114,20 @@ The reference model (``ppe_model``) follows the interface specification alone.
 It takes the beats at the input port, the timestamp and the
 ring words, and predicts each output beat and ring word. Collisions
 whose order is free are checked against the window that the interface
-specification gives.
+specification gives. Its policer and statistics follow the rules of the
+release under test. In release 2.3 an ``elapsed`` of 2^31 or more fills the
+bucket at a nonzero rate only and index 3 reads ``0x0000_0203``. In releases
+1.1 and 2.2 such an ``elapsed`` fills the bucket at every rate and index 3
+reads zero.
 
 The self-checking top-level testbench (``ppe_tb``) is written from the
-specifications, independently of the RTL. Its runs stay under 40 seconds
-together, and each prints ``BENCH PASS`` or ``BENCH FAIL``. Every
-run prints ``FIGURE latency_longest`` and ``FIGURE latency_shortest``, the
-longest and shortest first-beat latency in cycles over its contexts, and the
-workload run prints ``FIGURE contexts_per_kcycle``, the contexts that left in
+specifications, independently of the RTL. It takes the release's rules from
+the design file that it runs under, so one testbench judges release 1.1 by
+the design file of release 1.1 and release 2.3 by the design file of the
+1,200 MHz grade. Its runs stay under 40 seconds together, and each prints
+``BENCH PASS`` or ``BENCH FAIL``. Every run prints ``FIGURE latency_longest``
+and ``FIGURE latency_shortest``, the longest and shortest first-beat latency in
+cycles over its contexts, and the workload run prints ``FIGURE contexts_per_kcycle``, the contexts that left in
 a window of 1,000 cycles at full input rate. Sign-off requires at least 500
 contexts per 1,000 cycles, a longest latency of at most 13 and no spread
 between the longest and the shortest over all runs.
@@ -1185,20 +1230,26 @@ between the longest and the shortest over all runs.
        beats between valid contexts, with the counts of the contexts around
        them and the malformed count checked, then 200 first beats in
        consecutive cycles with a counter read pending, which completes once
-       the stream breaks.
+       the stream breaks. Status indexes 0 to 3 are read after it, index 3
+       through the model (the revision word in release 2.3, zero in releases
+       1.1 and 2.2).
      - R15
    * - time
      - First context of a flow after initialization at time base 5,
        2^31 - 16, 2^31 + 16 and 2^32 - 2, idle times just over and under 2^31
        ticks (also at rate 0), idle times of 2^32 + 100 and 2^32 + 3,990 ticks
        that show the refill limit, and a time base wrap between two contexts.
+       The flow at rate 0 that is idle for 2^31 ticks gets no refill in
+       release 2.3 and a full bucket in releases 1.1 and 2.2.
      - R4
    * - ring
      - Reply frames with hop 0 and 5 passing unchanged, requests with hop 1 to
        7 passing with the hop counted down and executing nothing, unknown ops,
        NOP and a stray status field, a run of nine words in three frames,
        frames cut after one and two words, profile and status counter reads,
-       and commands refused as busy while one waits over a core reset.
+       and commands refused as busy while one waits over a core reset. Status
+       index 3 reads the revision word in release 2.3 and zero in releases 1.1
+       and 2.2, and indexes 4 and 1023 read zero.
      - R12, R16
    * - limits
      - Counter and policer entries are placed in the banks before traffic.
@@ -1214,13 +1265,26 @@ between the longest and the shortest over all runs.
        include a refill at rate 1 that ends 1/256 byte short of full or
        exactly full, products of 2^28 or more whose low 28 bits are 1,
        elapsed times of 2^28 + 1, 2^31 - 1 and 2^31, and frames of 0 and
-       65,535 bytes. Every color and count, and every counter read after the
+       65,535 bytes. Flow ``0x1f7`` on profile 13 (rate 0, level
+       -524,287 bytes, idle for 2^31 ticks) takes two 65,535-byte contexts,
+       which are red and red in release 2.3 and green and green in releases
+       1.1 and 2.2. Every color and count, and every counter read after the
        traffic, must also equal a value worked by hand.
      - R4
 
 In every run each output beat and ring word is checked against the reference
 model, including the cycle in which it leaves. The review rows are those of
 the design review.
+
+Each of the ten engines has its own saturation flag, and the runs give every
+engine both of its outcomes. Ten consecutive contexts of each kind below reach
+every engine, since each engine takes every tenth context.
+
+* A context at rate 0 idle for 2^31 ticks or more. The flag stays low and the
+  bucket gets no refill in release 2.3.
+* A context at rate 1 from the lowest level with an ``elapsed`` of exactly
+  2^28 ticks. The low 28 bits of ``elapsed`` and the product are zero, so the
+  refill comes from the flag alone, and the context must be green.
 
 The testbench takes the core period from ``+period_ns`` and keeps the ring
 clock at 10 ns, so that it runs at either grade and at any ratio of the two

@@ -97,7 +97,6 @@ LAYOUT_PICTURE = runs/layout.png
 export PIN_LEF =
 ifeq ($(GRADE),1200)
 DESIGN_JSON = design_$(GRADE).json
-FINAL_STAGE = final
 LAYOUT_PICTURE = runs/layout_$(GRADE).png
 BUILD = build/$(DESIGN)_$(GRADE)
 SIGNOFF_CONFIG = signoff/$(DESIGN)_$(GRADE).toml
@@ -123,4 +122,14 @@ export WHATIF_ENDPOINTS = 5
 SPARE_SETTINGS = SPARE_TIE_LOW SPARE_RING_PITCH SPARE_BAND_PITCH SPARE_STRIP_PITCH SPARE_MOVE_LIMIT \
   COUNTER_BANKS POLICER_BANKS LINE_RAMS MACRO_HALO
 SPARE_SCRIPTS = flow/spares.tcl flow/spares_fixed.tcl
+
+# Release 2.3 is release 2.2's finished layout changed in metal at these endpoints: the saturation flag
+# of each engine's refill, and the bits of the revision word in the control's result register.
+FINAL_STAGE = metal
+export METAL_PATCH = $(BUILD)/metal_patch/patch.txt
+SPARES_USED = $(BUILD)/metal_patch/spares_used.tsv
+METAL_ENDPOINTS = *.u_refill.product_saturated/D u_control.command_result[0]/D u_control.command_result[1]/D \
+  u_control.command_result[9]/D
+ECO_HOLD_PORTS = scan_en scan_mode
+ECO_IGNORE_PORTS = scan_out*
 endif

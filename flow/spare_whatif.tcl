@@ -40,11 +40,15 @@ proc endpoint_slack {pin} {
   get_property [lindex $paths 0] slack
 }
 
-# spare selects and the group ties that they would use
+# spare selects and the group ties that they would use, of groups whose select and high tie are unused
 set selects {}
 foreach inst [$block getInsts] {
   if {[string match $::env(SPARE_CELLS) [$inst getName]] && [[$inst getMaster] getName] eq $select_master} {
-    lappend selects $inst
+    set group [string range [$inst getName] 0 [string first _ [$inst getName] 6]-1]
+    set high [$block findInst ${group}_tiehix1_0]
+    if {[[$inst findITerm Y] getNet] eq "NULL" && $high ne "NULL" && [[$high findITerm H] getNet] eq "NULL"} {
+      lappend selects $inst
+    }
   }
 }
 if {[llength $selects] == 0} {

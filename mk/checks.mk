@@ -52,7 +52,8 @@ CI_STEPS = test-checks check-function check-design-1200
 CI_FLOW = ci-flow
 CI_FLOW_STEPS = equivalence check-early check-floorplan check-utilization check-slvt check-bank-depth
 CI_GRADE_FLOW = ci-flow-1200
-CI_GRADE_STEPS = check-early-1200 check-floorplan-1200 check-utilization-1200 check-slvt-1200 check-bank-depth-1200 check-spares-placed-1200
+CI_GRADE_STEPS = check-early-1200 check-floorplan-1200 check-utilization-1200 check-slvt-1200 check-bank-depth-1200 check-spares-placed-1200 \
+  metal-proof-1200 test-metal-proof-bad-1200 check-spares-1200
 
 ci:
 	@passed=0; failed=0; failures=""; \

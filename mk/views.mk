@@ -223,8 +223,9 @@ SIGNOFF_STEPS ?= views signoff-run check-views check-model check-utilization che
   check-floorplan-final scan-flush
 SIGNOFF_RTL_STEPS ?= check-xprop
 
-# The 1,200 MHz grade's sign-off compares its abstract with release 1.1's final DEF, which is built first,
-# and holds the spares to their places, reach and cost in time.
+# The 1,200 MHz grade's sign-off builds release 1.1's final DEF first, whose abstract the grade keeps, then
+# release 2.2's finished layout and release 2.3's change in metal on it, and holds the spares to their
+# places, connections, reach and cost in time.
 ifeq ($(GRADE),1200)
 SIGNOFF_LAYOUTS = release-1.1 gds
 SIGNOFF_STEPS += check-spares spare-whatif
@@ -266,7 +267,7 @@ SPARE_LIST = $(BUILD)/detailed/reports/spares.tsv $(BUILD)/detailed/reports/spar
 .PHONY: check-spares check-spares-placed
 check-spares: $(FINAL_DB).odb
 	scripts/check_spares --def $(FINAL_DB).def --lef $(LEF_FILES) --spares $(word 1,$(SPARE_LIST)) \
-	  --regions $(word 2,$(SPARE_LIST)) --report $(BUILD)/spare_reach.rpt
+	  --regions $(word 2,$(SPARE_LIST)) $(if $(SPARES_USED),--used $(SPARES_USED)) --report $(BUILD)/spare_reach.rpt
 
 # map of the spare groups on the final layout, and the small one that the README shows
 .PHONY: spare-map

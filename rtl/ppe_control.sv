@@ -40,6 +40,9 @@ module ppe_control
   localparam logic [3:0] OP_COUNTER_CLEAR = 4'd4;
   localparam logic [3:0] OP_STATS_READ    = 4'd5;
 
+  // revision word: bits 15:8 major, bits 7:0 minor, bits 31:16 zero
+  localparam logic [31:0] REVISION = 32'h0000_0203;
+
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
@@ -251,11 +254,14 @@ module ppe_control
     profile_word[63]    = read_profile.meter;
   end
 
+  // Index 3 reads the revision word from release 2.3 on (every earlier release reads zero there), so
+  // that control software can tell whether a profile of rate zero holds its flows red.
   always_comb begin
     case (index)
       10'd0:   stats_word = accepted_count;
       10'd1:   stats_word = malformed_count;
       10'd2:   stats_word = unmetered_count;
+      10'd3:   stats_word = REVISION;
       default: stats_word = '0;
     endcase
   end

@@ -89,7 +89,6 @@ module ppe_refill
   logic [TIME_W-1:0]    difference;
   logic [ELAPSED_W-1:0] elapsed;
   logic                 elapsed_big;
-  logic                 elapsed_full;
   logic                 elapsed_clk;
 
   assign difference = time_now - time_then;
@@ -104,7 +103,6 @@ module ppe_refill
   always_ff @(posedge elapsed_clk) begin
     elapsed <= difference[ELAPSED_W-1:0];
     elapsed_big <= |difference[TIME_W-1:ELAPSED_W];
-    elapsed_full <= difference[TIME_W-1];
   end
 
   // partial products
@@ -165,13 +163,15 @@ module ppe_refill
     .gated_clk   (product_clk)
   );
 
-  // an elapsed time of 2^31 or more fills the bucket even at rate zero
+  // Release 2.3: a rate of zero never refills. An elapsed time of 2^28 or more saturates the product at
+  // any nonzero rate, so an elapsed time of 2^31 or more (elapsed_full, which implies elapsed_big) adds
+  // nothing to the flag: releases 1.1 to 2.2 took it alone, which filled the bucket at rate zero.
   always_ff @(posedge product_clk) begin
     product_low <= low_sum[LOW_W-1:0];
     product_low_carry <= low_sum[LOW_W];
     product_sum <= level4[0][PRODUCT_W-1:LOW_W];
     product_carry <= level4[1][PRODUCT_W-1:LOW_W];
-    product_saturated <= elapsed_full | (elapsed_big & rate_nonzero);
+    product_saturated <= elapsed_big & rate_nonzero;
   end
 
   // final add and clamp

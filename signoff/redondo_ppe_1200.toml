@@ -1,23 +1,26 @@
 include = "signoff/redondo_ppe_1200.limits.toml"
 design = "design_1200.json"
 
-# The 1,200 MHz grade. Its bench runs at the grade's period from design_1200.json. The layout files are the
-# grade's own build folder; -D synth=... -D def=... -D gds=... times another layout against the grade's
-# limits and constraints, as the baseline on release 1.1's layout does (runs/r11_grade_1200.rst).
+# The 1,200 MHz grade, release 2.3: release 2.2's finished layout changed in metal alone. Its bench runs
+# at the grade's period from design_1200.json. The layout files are the grade's own build folder, and the
+# synthesized netlist is release 2.3's RTL synthesized again, which is compared and never laid out.
+# -D synth=... -D def=... -D gds=... times another layout against the grade's limits and constraints.
 [vars]
-synth = "build/redondo_ppe_1200/synth/redondo_ppe.v"
-def = "build/redondo_ppe_1200/final/final.def"
-gds = "build/redondo_ppe_1200/final/redondo_ppe.gds"
+synth = "build/redondo_ppe_1200/metal_synth/redondo_ppe.v"
+def = "build/redondo_ppe_1200/metal/metal.def"
+gds = "build/redondo_ppe_1200/metal/redondo_ppe.gds"
 
 [files]
 synth = "$synth"
 def = "$def"
 gds = "$gds"
 
-# the abstract of release 1.1, whose final DEF the grade's make target builds first
+# Release 2.2's finished layout, which the grade's make target builds first from release 2.2's files: the
+# change may move no cell, fill included, nor any port, pin or clock-tree cell. Release 2.2's pins and
+# outline are release 1.1's abstract, which the committed views hold.
 [frozen]
-start = "build/redondo_ppe/eco_final/eco_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/redondo_ppe_1200/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # modes
 [[mode]]
@@ -116,6 +119,21 @@ fails = "bench:run/test=policer"
 [[fault]]
 patch = "tests/faults/yellow_full_unsigned.patch"
 fails = "bench:run/test=policer"
+
+# release 2.3's rules: release 2.2's refill rule put back in the RTL, one bit of the revision word wrong,
+# and engine 3's saturation flag taken from its spare group's low tie in the final layout
+[[fault]]
+patch = "tests/faults/rate_zero_refills.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_bit_wrong.patch"
+fails = "bench"
+
+[[fault]]
+name = "engine_flag_stuck_low"
+build = "python3 tests/faults/engine_flag_stuck_low.py build/redondo_ppe_1200/metal/metal.def"
+fails = "gatesim"
 
 # Feed points lie on the M9 supply straps under the chip's bumps. Each rail's bumps stand on a 43.2 um grid in
 # staggered rows 43.2 um apart, and each 16 um pad feeds every strap of its net under it at five points along

@@ -84,6 +84,15 @@ expect fail "spare_g000_inv2_0 Y drives chain_0_0" spares $spare_out/output_used
 expect fail "spare_g001_tie_hi is PLACED, not FIXED" spares $spare_out/not_fixed.def
 expect fail "spare_g002_sync (DFFHQNx1_ASAP7_75t_R) is in the DEF and not in the list" spares $spare_out/unlisted.def
 expect fail "cannot read the inputs" spares $cases/spares_good.def $cases/missing.tsv
+
+# spares in use after a change in metal
+used() {
+  scripts/check_spares --def "$1" --lef $lefs --spares $cases/spares_good.tsv --regions $cases/spares_regions.tsv --used "$2"
+}
+expect pass "spares in use 1, on 1 pins" used $spare_out/output_used.def $cases/spares_used.tsv
+expect fail "spare_g000_inv2_0 Y drives chain_0_0" used $spare_out/output_used.def $cases/spares_used_none.tsv
+expect fail "reg_0_0 is given as a spare in use, and is not a spare" used $spare_out/output_used.def $cases/spares_used_not_spare.tsv
+expect fail "spare_g000_inv2_0 Y is on no net, not chain_0_0 as the change gives" used $cases/spares_good.def $cases/spares_used.tsv
 expect pass "4 spare flops (spare_\*) left out" floorplan $cases/spares_good.def
 expect fail "1 scan flops on no chain, such as u_egress.flag_q" floorplan $spare_out/unstitched_flop.def
 expect fail "1 spare flops on a chain, such as spare_g000_sdfh_0" floorplan $spare_out/stitched_spare.def

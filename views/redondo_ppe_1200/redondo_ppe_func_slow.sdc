@@ -35,22 +35,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
-# core_clk reaches g_engine[3].u_engine.policer_oldest_level[21]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 335.3 ps, at 308.8 ps early and 361.7 ps late.
+# core_clk reaches g_engine[9].u_engine.counter_entry_value[7]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 335.3 ps, at 309.2 ps early and 361.3 ps late.
 # ring_clk reaches u_ring_node.frame_upper[7]$_DFFE_PP_/CLK,
 # the register nearest its mean arrival of 137.1 ps, at 126.6 ps early and 147.6 ps late.
 
 # contexts from the parser, west
-set_input_delay -clock core_clk -max 786.7 [get_ports {in_valid in_start in_data[*]}]
-set_input_delay -clock core_clk -min 308.8 [get_ports {in_valid in_start in_data[*]}]
+set_input_delay -clock core_clk -max 786.3 [get_ports {in_valid in_start in_data[*]}]
+set_input_delay -clock core_clk -min 309.2 [get_ports {in_valid in_start in_data[*]}]
 
 # contexts to the next stage, east
-set_output_delay -clock core_clk -max 108.3 [get_ports {out_valid out_start out_data[*]}]
-set_output_delay -clock core_clk -min -308.8 [get_ports {out_valid out_start out_data[*]}]
+set_output_delay -clock core_clk -max 108.7 [get_ports {out_valid out_start out_data[*]}]
+set_output_delay -clock core_clk -min -309.2 [get_ports {out_valid out_start out_data[*]}]
 
 # time base, north
-set_input_delay -clock core_clk -max 876.7 [get_ports {ts_value[*]}]
-set_input_delay -clock core_clk -min 308.8 [get_ports {ts_value[*]}]
+set_input_delay -clock core_clk -max 876.3 [get_ports {ts_value[*]}]
+set_input_delay -clock core_clk -min 309.2 [get_ports {ts_value[*]}]
 
 # register ring, south
 set_input_delay -clock ring_clk -max 4147.6 [get_ports {ring_in_valid ring_in_data[*]}]

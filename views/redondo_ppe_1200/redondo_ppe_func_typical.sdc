@@ -35,28 +35,28 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
-# core_clk reaches g_engine[0].u_engine.counter_data[16]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 238.3 ps, at 220.8 ps early and 255.9 ps late.
-# ring_clk reaches u_ring_node.ring_out_data[21]$_SDFF_PP0_/CLK,
-# the register nearest its mean arrival of 95.8 ps, at 88.5 ps early and 103.1 ps late.
+# core_clk reaches g_engine[5].u_engine.counter_entry_value[1]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 238.3 ps, at 220.3 ps early and 256.3 ps late.
+# ring_clk reaches u_ring_node.result[12]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 95.8 ps, at 88.6 ps early and 103.1 ps late.
 
 # contexts from the parser, west
-set_input_delay -clock core_clk -max 680.9 [get_ports {in_valid in_start in_data[*]}]
-set_input_delay -clock core_clk -min 220.8 [get_ports {in_valid in_start in_data[*]}]
+set_input_delay -clock core_clk -max 681.3 [get_ports {in_valid in_start in_data[*]}]
+set_input_delay -clock core_clk -min 220.3 [get_ports {in_valid in_start in_data[*]}]
 
 # contexts to the next stage, east
-set_output_delay -clock core_clk -max 214.1 [get_ports {out_valid out_start out_data[*]}]
-set_output_delay -clock core_clk -min -220.8 [get_ports {out_valid out_start out_data[*]}]
+set_output_delay -clock core_clk -max 213.7 [get_ports {out_valid out_start out_data[*]}]
+set_output_delay -clock core_clk -min -220.3 [get_ports {out_valid out_start out_data[*]}]
 
 # time base, north
-set_input_delay -clock core_clk -max 770.9 [get_ports {ts_value[*]}]
-set_input_delay -clock core_clk -min 220.8 [get_ports {ts_value[*]}]
+set_input_delay -clock core_clk -max 771.3 [get_ports {ts_value[*]}]
+set_input_delay -clock core_clk -min 220.3 [get_ports {ts_value[*]}]
 
 # register ring, south
 set_input_delay -clock ring_clk -max 4103.1 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 88.5 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 88.6 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay -clock ring_clk -max 3896.9 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -88.5 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -88.6 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # The resets are asynchronous at the pins and reach only the clear of the first two synchronizer stages.
 # Bound the wire to those stages at one core cycle in place of recovery and removal.

@@ -35,16 +35,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
-# core_clk reaches u_delay_line.write_word[19]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 183.8 ps, at 169.9 ps early and 197.6 ps late.
+# core_clk reaches u_policer_table.g_bank[6].returned[29]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 183.8 ps, at 169.1 ps early and 198.5 ps late.
 # ring_clk reaches u_ring_node.ring_out_data[24]$_SDFF_PP0_/CLK,
 # the register nearest its mean arrival of 73.0 ps, at 67.6 ps early and 78.3 ps late.
 
 # core clock ports
-set_input_delay -clock core_clk -max 4197.6 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 169.9 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3802.4 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -169.9 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk -max 4198.5 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 169.1 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3801.5 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -169.1 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # ring clock ports, with the ninth chain
 set_input_delay -clock ring_clk -max 4078.3 [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]

@@ -35,16 +35,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
-# core_clk reaches g_engine[3].u_engine.policer_oldest_level[21]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 335.3 ps, at 308.8 ps early and 361.7 ps late.
+# core_clk reaches g_engine[9].u_engine.counter_entry_value[7]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 335.3 ps, at 309.2 ps early and 361.3 ps late.
 # ring_clk reaches u_ring_node.frame_upper[7]$_DFFE_PP_/CLK,
 # the register nearest its mean arrival of 137.1 ps, at 126.6 ps early and 147.6 ps late.
 
 # core clock ports
-set_input_delay -clock core_clk -max 4361.7 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 308.8 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3638.3 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -308.8 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk -max 4361.3 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 309.2 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3638.7 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -309.2 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # ring clock ports, with the ninth chain
 set_input_delay -clock ring_clk -max 4147.6 [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]

@@ -35,22 +35,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports {out_valid out_start out_data[*]}]
 
-# core_clk reaches g_engine[0].u_engine.counter_data[16]$_DFF_P_/CLK,
-# the register nearest its mean arrival of 238.3 ps, at 220.8 ps early and 255.9 ps late.
-# ring_clk reaches u_ring_node.ring_out_data[21]$_SDFF_PP0_/CLK,
-# the register nearest its mean arrival of 95.8 ps, at 88.5 ps early and 103.1 ps late.
+# core_clk reaches g_engine[5].u_engine.counter_entry_value[1]$_DFF_P_/CLK,
+# the register nearest its mean arrival of 238.3 ps, at 220.3 ps early and 256.3 ps late.
+# ring_clk reaches u_ring_node.result[12]$_DFFE_PP_/CLK,
+# the register nearest its mean arrival of 95.8 ps, at 88.6 ps early and 103.1 ps late.
 
 # core clock ports
-set_input_delay -clock core_clk -max 4255.9 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock core_clk -min 220.8 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock core_clk -max 3744.1 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min -220.8 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk -max 4256.3 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock core_clk -min 220.3 [get_ports {in_valid in_start in_data[*] ts_value[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock core_clk -max 3743.7 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock core_clk -min -220.3 [get_ports {out_valid out_start out_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # ring clock ports, with the ninth chain
 set_input_delay -clock ring_clk -max 4103.1 [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]
-set_input_delay -clock ring_clk -min 88.5 [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]
+set_input_delay -clock ring_clk -min 88.6 [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]
 set_output_delay -clock ring_clk -max 3896.9 [get_ports {ring_out_valid ring_out_data[*] scan_out[8]}]
-set_output_delay -clock ring_clk -min -88.5 [get_ports {ring_out_valid ring_out_data[*] scan_out[8]}]
+set_output_delay -clock ring_clk -min -88.6 [get_ports {ring_out_valid ring_out_data[*] scan_out[8]}]
 
 # The functional paths between the two clocks stay asynchronous in shift, since no chain crosses.
 # Bound them as in functional mode.
