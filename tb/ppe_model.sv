@@ -20,6 +20,22 @@ package ppe_model;
 
   localparam longint LEVEL_FULL = 64'h7ff_ffff;
 
+  // release rules, from the bench defines of the design file
+`ifdef PPE_RULES
+  localparam int RULES = `PPE_RULES;
+`else
+  localparam int RULES = 0;
+`endif
+
+  // Release 2.3 holds a rate of zero to no refill and reads the revision word at statistic 3. Releases
+  // 1.1 and 2.2 fill the bucket at any rate after 2^31 ticks and read zero there.
+  localparam bit RATE_ZERO_REFILLS = RULES != 23;
+  localparam logic [63:0] REVISION_WORD = RULES == 23 ? 64'h0000_0203 : 64'h0;
+
+  function automatic bit rules_known();
+    return RULES inside {11, 23};
+  endfunction
+
   // ring operations and status codes
   localparam logic [3:0] OP_NOP           = 4'd0;
   localparam logic [3:0] OP_PROFILE_WRITE = 4'd1;
@@ -84,7 +100,7 @@ package ppe_model;
     excess = longint'(profile[53:35]) <<< 8;
     charge = longint'(length) <<< 8;
     elapsed = now - last_time;
-    if (elapsed[31]) begin
+    if (elapsed[31] && (profile[15:0] != 0 || RATE_ZERO_REFILLS)) begin
       avail = committed;
     end else begin
       refill = longint'(elapsed) * longint'(profile[15:0]);
@@ -298,6 +314,7 @@ package ppe_model;
         10'd0: return {32'b0, accepted};
         10'd1: return {32'b0, malformed};
         10'd2: return {32'b0, unmetered};
+        10'd3: return REVISION_WORD;
         default: return '0;
       endcase
     endfunction
@@ -596,9 +613,13 @@ package ppe_model;
     police(profile, 0, 32'hffff_fff0, 32'h0000_0054, 200, level, color);
     if (color != GREEN || level != 200 * 256) failures++;
     police(profile_word(1, 0, 64, 0), 0, 32'd1, 32'h8000_0001, 64, level, color);
-    if (color != GREEN || level != 0) failures++;
+    if (color != (RATE_ZERO_REFILLS ? GREEN : RED) || level != 0) failures++;
     police(profile_word(1, 0, 64, 0), 0, 32'd1, 32'h7fff_ffff, 1, level, color);
     if (color != RED || level != 0) failures++;
+
+    // rate 1 from minus the excess burst, elapsed exactly 2^28
+    police(profile_word(1, 1, 1000, 500), -500 * 256, 32'd7, 32'h1000_0007, 1000, level, color);
+    if (color != GREEN || level != 0) failures++;
     return failures;
   endfunction
 

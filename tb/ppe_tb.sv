@@ -1718,7 +1718,7 @@ module ppe_tb;
     if (value != 208) fail($sformatf("malformed count %0d, expected 208", value));
     ring_read(OP_STATS_READ, 10'd0, "accepted after malformed input", value);
     ring_read(OP_STATS_READ, 10'd2, "not metered after malformed input", value);
-    ring_read(OP_STATS_READ, 10'd3, "unused statistic", value);
+    ring_read(OP_STATS_READ, 10'd3, "statistic 3", value);
     report_group("malformed input", errors_before, "lone first and second beats, starts in a row, dropped whole and counted");
   endtask
 
@@ -1759,8 +1759,10 @@ module ppe_tb;
     queue_context_at(flows[6], 1, 2, 32'h0300_0005);
     queue_context_at(flows[6], 1000, 2, 32'h8300_0005);
     drain();
-    expect_tail("R4 idle over 2^31", '{GREEN, RED, GREEN, GREEN, RED, GREEN, GREEN, RED, GREEN}, '{1, 2, 3, 1, 2, 3, 1, 2, 3});
-    report_group("R4 idle over 2^31", errors_before, "2^31+1 and 2^31-1 ticks give a full bucket, also at rate 0");
+    expect_tail("R4 idle over 2^31", '{GREEN, RED, GREEN, GREEN, RED, GREEN, GREEN, RED, RATE_ZERO_REFILLS ? GREEN : RED},
+                '{1, 2, 3, 1, 2, 3, 1, 2, 3});
+    report_group("R4 idle over 2^31", errors_before, RATE_ZERO_REFILLS ? "2^31+1 and 2^31-1 ticks give a full bucket, also at rate 0"
+                 : "2^31+1 and 2^31-1 ticks give a full bucket, 2^31 ticks at rate 0 no refill");
 
     // R4 refill limit near 2^32
     errors_before = errors;
@@ -1783,6 +1785,88 @@ module ppe_tb;
     drain();
     expect_tail("time base wrap", '{GREEN, YELLOW, YELLOW}, '{1, 2, 3});
     report_group("time base wrap", errors_before, "elapsed time taken modulo 2^32");
+
+    saturation_flags();
+  endtask
+
+  function automatic string color_name(logic [1:0] color);
+    case (color)
+      GREEN: return "green";
+      YELLOW: return "yellow";
+      RED: return "red";
+      default: return "unmetered";
+    endcase
+  endfunction
+
+  // Ten contexts in a row reach every engine once. The first ten run at rate 0 after 2^31 ticks or more,
+  // the next ten at rate 1 from minus the excess burst after exactly 2^28 ticks, where the 28-bit elapsed
+  // count and the product are zero and only the saturation flag refills the bucket.
+  task automatic saturation_flags();
+    logic [127:0] zero_keys [ENGINES];
+    logic [127:0] flag_keys [ENGINES];
+    logic [31:0] zero_idle [ENGINES];
+    logic [31:0] zero_start;
+    logic [31:0] flag_start;
+    logic [1:0] colors [$];
+    int packets [$];
+    logic [63:0] value;
+    int errors_before;
+    int first_number;
+    int zero_place;
+    int flag_place;
+    int base;
+    errors_before = errors;
+    write_profile(3, profile_word(1, 1, 1000, 500));
+    foreach (zero_keys[i]) begin
+      zero_keys[i] = key_for(10'(600 + i));
+      flag_keys[i] = key_for(10'(700 + i));
+      zero_idle[i] = 32'h8000_0000 + 32'(i) * 32'h0ccc_cccd;
+    end
+    drain();
+    outputs.delete();
+
+    // empty the rate 0 buckets, and take the rate 1 buckets to minus the excess burst
+    zero_start = 32'h0600_0000;
+    flag_start = 32'h0700_0000;
+    for (int i = 0; i < ENGINES; i++) begin
+      queue_context_at(zero_keys[i], 1000, 2, zero_start + 32'(16 * i));
+      queue_context_at(flag_keys[i], 1500, 3, flag_start + 32'(16 * i));
+      colors.push_back(GREEN);
+      colors.push_back(YELLOW);
+      packets.push_back(1);
+      packets.push_back(1);
+    end
+    drain();
+
+    // the engine of a context is its number since the core reset modulo ten
+    ring_read(OP_STATS_READ, 10'd0, "accepted count before the saturation flag cases", value);
+    if (value != 64'(accepted_number)) fail($sformatf("accepted count %0d, the bench counted %0d", value, accepted_number));
+    first_number = accepted_number;
+    for (int i = 0; i < ENGINES; i++) begin
+      queue_context_at(zero_keys[i], 1000, 2, zero_start + 32'(16 * i) + zero_idle[i]);
+      colors.push_back(RATE_ZERO_REFILLS ? GREEN : RED);
+      packets.push_back(2);
+    end
+    for (int i = 0; i < ENGINES; i++) begin
+      queue_context_at(flag_keys[i], 1000, 3, flag_start + 32'(16 * i) + 32'h1000_0000);
+      colors.push_back(GREEN);
+      packets.push_back(2);
+    end
+    drain();
+    expect_tail("saturation flags", colors, packets);
+
+    base = outputs.size() - 2 * ENGINES;
+    for (int engine = 0; engine < ENGINES && base >= 0; engine++) begin
+      zero_place = ((engine - first_number) % ENGINES + ENGINES) % ENGINES;
+      flag_place = zero_place + ENGINES;
+      $display("saturation flag, engine %0d: context %0d flow %h rate 0 idle 0x%h ticks %s, context %0d flow %h rate 1 idle 2^28 ticks %s",
+               engine, first_number + zero_place, flow_index(zero_keys[zero_place]), zero_idle[zero_place],
+               color_name(outputs[base + zero_place][COLOR_LSB +: 2]), first_number + flag_place,
+               flow_index(flag_keys[zero_place]), color_name(outputs[base + flag_place][COLOR_LSB +: 2]));
+    end
+    report_group("saturation flag in every engine", errors_before,
+                 RATE_ZERO_REFILLS ? "rate 0 after 2^31 ticks or more refills, rate 1 after exactly 2^28 ticks refills, in each of the ten engines"
+                 : "rate 0 after 2^31 ticks or more stays red, rate 1 after exactly 2^28 ticks refills, in each of the ten engines");
   endtask
 
   // ring passage, replies and status codes
@@ -1877,10 +1961,15 @@ module ppe_tb;
     ring_read(OP_PROFILE_READ, 10'd5, "profile read back", value);
     if (value != 64'h803f_ffff_ffff_ffff) fail($sformatf("profile read %h", value));
     ring_read(OP_STATS_READ, 10'd3, "statistic 3", value);
-    if (value != 0) fail("statistic 3 not zero");
+    if (value != REVISION_WORD) fail($sformatf("statistic 3 reads %h, expected %h", value, REVISION_WORD));
+    ring_read(OP_STATS_READ, 10'd4, "statistic 4", value);
+    if (value != 0) fail("statistic 4 not zero");
+    ring_read(OP_STATS_READ, 10'd1023, "statistic 1023", value);
+    if (value != 0) fail("statistic 1023 not zero");
     ring_read(OP_STATS_READ, 10'd0, "accepted contexts", value);
     if (value != 5) fail($sformatf("accepted count %0d, expected 5", value));
-    report_group("profile and statistics reads", errors_before, "masked fields, unused statistic reads 0");
+    report_group("profile and statistics reads", errors_before,
+                 RULES == 23 ? "masked fields, statistic 3 reads the revision word, 4 and 1023 read 0" : "masked fields, unused statistics read 0");
 
     // busy: a second command while the first waits for the core
     errors_before = errors;
@@ -2176,8 +2265,8 @@ module ppe_tb;
     stamp = 32'h2000_0000 + 32'h7fff_ffff;
     limit_step(10'h0fe, 1, 13, stamp, RED, 1, 1);
     limit_step(10'h0fe, 0, 13, stamp, YELLOW, 2, 1);
-    limit_step(10'h1f7, 65535, 13, stamp + 32'd1, GREEN, 1, 65535);
-    limit_step(10'h1f7, 65535, 13, stamp + 32'd1, GREEN, 2, 131070);
+    limit_step(10'h1f7, 65535, 13, stamp + 32'd1, RATE_ZERO_REFILLS ? GREEN : RED, 1, 65535);
+    limit_step(10'h1f7, 65535, 13, stamp + 32'd1, RATE_ZERO_REFILLS ? GREEN : RED, 2, 131070);
 
     // largest level, with a refill that takes the sum past 2^28 and with none
     stamp = 32'h5555_0000 + 32'd4096;
@@ -2253,6 +2342,11 @@ module ppe_tb;
     model = new();
     build_inverse();
 
+    if (!rules_known()) begin
+      fail($sformatf("release rules %0d: the bench defines must set PPE_RULES to 11 or 23", RULES));
+      $display("BENCH FAIL");
+      $finish;
+    end
     if (self_test() != 0) fail("reference model fails its known answers");
     for (int i = 0; i < 16; i++) begin
       if (flow_index(key_for(10'(i * 67))) != 10'(i * 67)) fail("key construction gives the wrong flow index");
@@ -2268,7 +2362,8 @@ module ppe_tb;
       end
     join_none
 
-    $display("test %s, seed %0d, core clock %0d ps", test_name, seed, core_high_ps + core_low_ps);
+    $display("test %s, seed %0d, core clock %0d ps, rules of release %s", test_name, seed, core_high_ps + core_low_ps,
+             RULES == 23 ? "2.3" : "1.1");
     case (test_name)
       "workload": test_workload();
       "random": test_random();
