@@ -362,9 +362,9 @@ negative run is one that must fail on its named property.
    * - S2
      - high
      - The ring model counted core initialization as twelve ring cycles, which
-       holds only up to a ratio of 10.67. At 0.833 ns the 132 core cycles from
-       the acknowledge's fall to the first command start last 109.96 ns, ten
-       whole ring cycles, a case no model run covered.
+       at the worst phase holds only up to a ratio of 132 / 13, about 10.15. At 0.833 ns the 132 core cycles from
+       the acknowledge's fall to the first command start last 109.96 ns, nine
+       whole ring cycles at the worst phase, a case no model run covered.
      - None needed. The model passes at ten ring cycles and at none with the
        two acknowledge stages built, so initialization sets no upper limit on
        the ratio. Six stages pass and seven fail at ten ring cycles, as at

@@ -509,7 +509,9 @@ command the result register takes the result of the last read (op 2, 3 or 5)
 that the core executed. After ``PROFILE_WRITE`` and ``COUNTER_CLEAR`` it
 therefore keeps the previous read result, unless a ring reset had cut off the
 report of a later read. The result register has no reset, and its value before
-the first read is undefined.
+the first read is undefined. Send ``RESULT`` once ``done`` is seen for the
+read. A ``RESULT`` sent while a command completes can carry the earlier result
+in ``data[63:32]`` and the new one in ``data[31:0]``.
 
 Command completion
 ~~~~~~~~~~~~~~~~~~
@@ -520,7 +522,7 @@ that. A taken command is carried to the core by a four-phase request and
 acknowledge handshake. The node holds the command stable while its request is high. The
 core executes the command, raises its acknowledge, and the node then copies the
 result, sets ``done`` and drops its request. ``busy`` falls once the node has
-seen the acknowledge fall. A controller polls ``STATUS`` until ``busy`` is low
+seen the acknowledge fall, within three ``ring_clk`` cycles of ``done``. A controller polls ``STATUS`` until ``busy`` is low
 before it sends the next command, or the command is answered with status 1.
 
 While the core is out of reset and initialized, ``done`` is set within 10
@@ -528,13 +530,15 @@ While the core is out of reset and initialized, ``done`` is set within 10
 specification, section Control, and not measured. It includes the wait of a
 counter clear for the engines, at most 35 ``core_clk`` cycles or about 3.3
 ``ring_clk`` cycles. A command taken while the core is in reset or initializing
-waits and is executed once initialization ends.
+waits and is executed once initialization ends, and ``done`` is set within 10
+``ring_clk`` cycles of the end of initialization.
 
 A counter read waits at most one ``core_clk`` cycle for the counter table's
 read port, unless first beats arrive in consecutive cycles, which only
 malformed input can cause. While such a stream lasts the read waits without
 bound, and the bound on ``done`` does not hold. The read completes once the
-stream breaks.
+stream breaks, and the bound on ``done`` then counts from the first cycle
+without a first beat.
 
 Resets
 ------
@@ -565,7 +569,8 @@ Core reset alone
 * Inputs sampled from A3 to R4 are ignored. A lone second beat sampled at R5
   is dropped and counted as malformed.
 * The cycle ending at R5 is initialization cycle 0. The tables are initialized
-  in cycles 0 to 127. A context whose first beat arrives in initialization
+  in cycles 0 to 127. Initialization ends at R133, the edge that writes the
+  last rows. A context whose first beat arrives in initialization
   cycle 127 or later (sampled at R132 or later) is metered. A context taken
   earlier is not metered, leaves 12 cycles after its
   first beat with color 3 and zero counts, and adds to status counter 2.
@@ -603,7 +608,8 @@ Ring reset alone
   takes the command fields once, when it starts a command, so a command that
   has started never sees the fields of a later one.
 * A command whose request fell before the core started it is dropped. One that
-  the core had started is finished in the core and may have taken effect, for
+  the core had started is finished in the core within the bound on ``done``
+  and may have taken effect, for
   example a counter cleared or a profile written, but it is not acknowledged
   and ``done`` is not set for it. The controller cannot tell the two apart and
   must repeat the command, which is harmless because every command can be
@@ -618,7 +624,8 @@ Ordering
 The table gives the outcome wherever two requests can meet on one flow entry,
 profile or resource. "In the window" means the outcome for a context whose
 first beat arrives after the command frame's third word has reached the node
-and before ``done`` is seen set. Outside the window the outcome is fixed.
+and before ``done`` is seen set. Outside the window the outcome is fixed. A
+command frame arrives when the node samples its third word.
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +640,8 @@ and before ``done`` is seen set. Outside the window the outcome is fixed.
      - The clear is placed between two consecutive contexts of the flow. Every
        context before it carries counts from before the clear, and each context
        after it counts from zero. The first one after it carries one packet
-       and its own length. Contexts that left before the command frame arrived
-       come before the clear, contexts that arrive after ``done`` come after
+       and its own length. Contexts that arrived before the command frame come
+       before the clear, contexts that arrive after ``done`` come after
        it, and in the window the order is free.
    * - Context update and ``COUNTER_READ`` of the same index
      - The result equals the counts written by one context of the flow, or

@@ -550,7 +550,9 @@ acknowledge falls, to the first edge on which the core can start a command. It
 lasts 132 core cycles: the second edge of the shortest reset pulse, the 128
 rows written in every bank, then ``init_done``, ``core_ready`` and the start.
 It is counted in the ring cycles that it holds whole at any phase between the
-clocks.
+clocks. An interval that starts just after a ring edge holds one whole cycle
+fewer than its length in ring periods rounded down: 124.2 ns is 12.42 periods
+and holds 11 whole cycles, and 109.96 ns is 10.996 periods and holds 9.
 
 =============================================  ===========  ===========
 Item                                           1,062.5 MHz  1,200 MHz
@@ -560,7 +562,7 @@ clock ratio                                    10.625       12.0
 request through ``ppe_sync`` and acknowledge   3.8 ns       3.3 ns
 dropped, four core cycles
 core initialization, 132 core cycles           124.2 ns     109.96 ns
-initialization in whole ring cycles            12           10
+initialization in whole ring cycles            11           9
 most acknowledge stages that pass              6            6
 fewest acknowledge stages that fail            7            7
 =============================================  ===========  ===========
@@ -568,11 +570,12 @@ fewest acknowledge stages that fail            7            7
 The first requirement holds while ``core_clk`` runs at least four times as fast
 as ``ring_clk``. With the two stages built the ring model passes without any
 initialization, so the handshake sets no upper limit on the ratio. Six stages
-would need eight whole ring cycles of initialization, which the 132 core cycles
-give while the ratio stays below 132 / 8 = 16.5. At 1,200 MHz the 132 cycles
-fall 44 ps short of eleven ring cycles, so ten are counted. Clock uncertainty
-does not lower the count at either grade, even with 28 ps taken from every
-core cycle (120.5 ns and 106.3 ns).
+would need eight whole ring cycles of initialization. At the worst phase these
+need nine ring periods, which the 132 core cycles give while the ratio stays
+below 132 / 9, about 14.7. At 1,200 MHz the 132 cycles fall 44 ps short of
+eleven ring periods, so nine are counted. Clock uncertainty does not lower the
+count at either grade, even with 28 ps taken from every core cycle (120.5 ns,
+12.05 periods, 11 whole cycles; 106.3 ns, 10.63 periods, 9 whole cycles).
 
 The ring model passes with six acknowledge stages and fails with seven at both
 grades. In the failing case a ring reset just after the acknowledge rises
@@ -1491,9 +1494,11 @@ idle word, as ``ppe_ring_node`` does since release 1.1, and a constant selects
 the node of release 1.0 instead. The second node is never reset. Profile and
 status commands, ``STATUS``, ``RESULT``, unknown ops and the content of data and
 result words are left out. Time is counted in ring cycles under the timing of
-section Control. Core initialization is twelve ring cycles by default, as at
+section Control. Core initialization is twelve ring cycles by default, for
 1,062.5 MHz, and ten or none in the runs named for it (section Handshake
-timing).
+timing). The model's twelve and ten ring cycles are one above the worst-phase
+counts of 11 and 9, and still above the eight that six acknowledge stages
+need; the two stages built pass with no initialization.
 
 The model checks that a reply is never taken as a command, that only a whole
 frame executes and every whole frame comes back answered, that a word taken as

@@ -151,7 +151,8 @@ ring_no_initialization_acknowledge_limit    0               4       87,861    no
 ring_back_to_back_no_initialization         0               2       105,105   pass
 ==========================================  ==============  ======  ========  =====================================
 
-The two stages built pass at the grade's ten ring cycles and with no
+The two stages built pass at ten ring cycles, one above the nine that the
+grade's 132 core cycles hold whole at the worst phase, and with no
 initialization at all, in frames with and without idle words between them, so
 the handshake sets no upper limit on the clock ratio and no change at the
 core's command start is needed. The stage limit at ten ring cycles is that at
