@@ -16,8 +16,9 @@ Rows S1 to S5 come from the review of the plan for the 1,200 MHz grade
 handshake at its clock ratio of 12, and S3 to S5 its timing. Rows S6 and S7
 come from a review of the grade's one RTL change, by a reviewer with no part
 in it, before the change was built. Rows P1 to P3 come from the review of the
-plan for release 2.1, the power recovery of the grade, and rows E1 to E5
-from the review of the plan for release 2.2, its spare cells.
+plan for release 2.1, the power recovery of the grade, rows E1 to E5
+from the review of the plan for release 2.2, its spare cells, and rows C1 to
+C4 from the review of the plan for release 2.3, its first change in metal.
 The bench runs named in the last column are those of the specification,
 section Verification. A model run is named as ``make model`` runs it, and a
 negative run is one that must fail on its named property.
@@ -543,3 +544,68 @@ negative run is one that must fail on its named property.
        134 groups, 2,144 cells and 279.4 um2 (2.86% of the cell area at
        placement).
      - the detailed placement step's ``spares.rpt``, run 45
+   * - C1
+     - high
+     - Release 1.1's design file, and release 1.0's build from it, read
+       ``rtl/ppe_refill.sv`` and ``rtl/ppe_control.sv`` directly. Changing
+       them for release 2.3 would give releases 1.0 and 1.1 the rate-zero
+       rule and the revision word, change their final DEFs and make release
+       1.1 report revision 2.3.
+     - The two files as they stand in release 2.2 are kept in
+       ``release/2.2/``. The design file of releases 1.0 and 1.1 lists them in
+       place of ``rtl/``, and the grade's base synthesis, which builds release
+       2.2's layout, takes them too. A clean clone rebuilds the final DEFs of
+       releases 1.0, 1.1 and 2.2 with their MD5s.
+     - clean clone of the release commit, ``make signoff-1200`` and ``make
+       signoff``, run 53
+   * - C2
+     - high
+     - The difference step of release 1.1's ECO stops when the netlists hold
+       different registers (the new RTL drops ``elapsed_full`` in all ten
+       engines, the layout keeps it) and finds changed endpoints by 2,048
+       random vectors, which reach index 3 with op 5 in about 6% of runs. The
+       revision word would be left out and found only by sign-off ``equiv``
+       after routing.
+     - The change is stated by its endpoints (ten ``product_saturated`` D
+       pins, ``command_result`` bits 0, 1 and 9). ``scripts/metal_patch``
+       takes their new functions from the RTL synthesized again, with random
+       vectors biased towards small bus values so that index 3 is reached,
+       fails if any other endpoint differs, and accepts the ``elapsed_full``
+       registers that only the layout holds. eqcheck proves the patched
+       netlist equal to the new synthesis before routing, and any other
+       verdict stops the stage. Sign-off ``equiv`` accepts the layout-only
+       registers, so the RTL needs no fallback term.
+     - ``make metal-proof-1200`` and sign-off ``equiv``, run 51;
+       ``make test-metal-proof-bad-1200`` (a wrong patch stops the stage)
+   * - C3
+     - medium
+     - The plan named one bench case that changes. The limits run sends flow
+       ``0x1f7`` on profile 13 (rate 0, 2^31 ticks idle) with two 65,535-byte
+       contexts, green in release 2.2 and red in release 2.3; the model fills
+       the bucket at ``elapsed[31]`` at any rate and returns zero at
+       statistic 3, which the time and malformed runs read.
+     - Each place takes release 2.3's outcome from the design file's bench
+       define ``PPE_RULES`` (11 for releases 1.0 to 2.2, 23 for release 2.3):
+       the model's policer and statistics, the time run's rate-zero flow and
+       statistics 3, 4 and 1023, the malformed run's statistic 3 and the
+       limits run's flow ``0x1f7``. New cases go into the existing twelve
+       runs. Faults ``rate_zero_refills`` and ``revision_bit_wrong`` are
+       caught.
+     - bench runs time, malformed, limits and ring through sign-off
+       ``bench`` and ``gatesim`` of the grade, run 51, and of release 1.1 in
+       ``make signoff``, run 53; sign-off ``faults``, run 51
+   * - C4
+     - medium
+     - At rate zero, idle just under and just over 2^31 ticks both give
+       ``elapsed_big`` = 1 and ``rate_nonzero`` = 0, so each engine's new
+       gate is only seen giving 0, and a spare left on its tie passes. Only
+       two contexts of the bench need the flag at a nonzero rate, so at most
+       two engines see it.
+     - The time run sends ten rate-zero contexts idle for 2^31 ticks or more
+       and then ten rate-1 contexts from minus the excess burst idle exactly
+       2^28 ticks, whose refill comes from the flag alone and must be green.
+       Ten contexts in a row reach every engine once, and the run prints
+       which engine took each. Fault ``engine_flag_stuck_low`` ties one
+       engine's flag low in the final netlist.
+     - bench run time on the final netlist (sign-off ``gatesim``) and fault
+       ``engine_flag_stuck_low`` (sign-off ``faults``), run 51
