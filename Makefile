@@ -161,7 +161,8 @@ endif
 # the 1,200 MHz grade's targets from the top: make signoff-1200 is make GRADE=1200 signoff, and so on
 GRADE_TARGETS = place gds views check-views check-model signoff signoff-run picture-final ci-flow check-early \
   check-floorplan check-utilization check-slvt check-bank-depth macro-clocks power-modes check-spares check-spares-placed \
-  spare-whatif spare-map check-floorplan-final metal-synth metal-patch metal-proof metal test-metal-proof-bad
+  spare-whatif spare-map check-floorplan-final metal-synth metal-patch metal-proof metal test-metal-proof-bad \
+  metal-map bench-diff
 .PHONY: $(addsuffix -1200,$(GRADE_TARGETS))
 $(addsuffix -1200,$(GRADE_TARGETS)):
 	@$(MAKE) --no-print-directory GRADE=1200 $(patsubst %-1200,%,$@)

@@ -1128,7 +1128,10 @@ specifications, independently of the RTL. It takes the release's rules from
 the design file that it runs under, so one testbench judges release 1.1 by
 the design file of release 1.1 and release 2.3 by the design file of the
 1,200 MHz grade. Its runs stay under 40 seconds together, and each prints
-``BENCH PASS`` or ``BENCH FAIL``. Every run prints ``FIGURE latency_longest``
+``BENCH PASS`` or ``BENCH FAIL``. With ``+trace`` it also prints every context
+that leaves and every ring read, which changes no check;
+``tests/bench_diff/run.sh`` (``make bench-diff-1200``) uses it to compare
+release 2.2's RTL under its rules with release 2.3's RTL under its own. Every run prints ``FIGURE latency_longest``
 and ``FIGURE latency_shortest``, the longest and shortest first-beat latency in
 cycles over its contexts, and the workload run prints ``FIGURE contexts_per_kcycle``, the contexts that left in
 a window of 1,000 cycles at full input rate. Sign-off requires at least 500

@@ -87,3 +87,30 @@ test-metal-proof-bad: $(BUILD)/metal_proof/verdict.txt
 	  grep -E 'Verdict' run.log | tail -1; \
 	  if [ $$status -ne 0 ]; then echo "test-metal-proof-bad: no proof (exit $$status), so the stage stops as it should"; \
 	  else echo "test-metal-proof-bad: a wrong patch was proved"; exit 1; fi
+
+# Pictures of the change on the routed layout: the whole die and the control unit's corner larger, and the
+# small ones that the run record shows. The window is the box around the control unit's taken spares.
+.PHONY: metal-map
+metal-map: $(BUILD)/metal/metal.odb
+	@mkdir -p $(BUILD)/metal_map
+	scripts/metal_map --def $(BUILD)/metal/metal.def --lef $(LEF_FILES) --used $(SPARES_USED) \
+	  --finish $(BUILD)/metal/reports/finish.rpt --output $(BUILD)/metal_map/metal.svg
+	scripts/metal_map --def $(BUILD)/metal/metal.def --lef $(LEF_FILES) --used $(SPARES_USED) \
+	  --finish $(BUILD)/metal/reports/finish.rpt --output $(BUILD)/metal_map/control.svg --scale 14 \
+	  --window $$(awk -F'\t' 'NR > 1 && $$3 ~ /u_control/ {print $$1}' $(SPARES_USED) | sort -u | \
+	    scripts/metal_map_window --def $(BUILD)/metal/metal.def --margin 12)
+	convert $(BUILD)/metal_map/metal.svg $(BUILD)/metal_map/metal.png
+	convert $(BUILD)/metal_map/control.svg $(BUILD)/metal_map/control.png
+	convert $(BUILD)/metal_map/metal.png -resize 800x -colors 64 runs/metal/change_1200.png
+	convert $(BUILD)/metal_map/control.png -resize 800x800 -colors 64 runs/metal/change_1200_control.png
+
+# The bench on release 2.2's RTL with its rules against release 2.3's RTL with its rules, on the four-state
+# simulator with one seed, and the difference of every context and ring read by test, for the run record.
+BENCH_SIMULATOR ?= poppy sim --threads 2 --build-threads 2 -nospecify --timescale 1ps/1ps -f {list} --top {top} \
+  --seed {seed} {defines} {plusargs}
+.PHONY: bench-diff
+bench-diff:
+	BENCH_SIMULATOR='$(BENCH_SIMULATOR)' tests/bench_diff/run.sh $(BUILD)/bench_diff > $(BUILD)/bench_diff.log 2>&1 \
+	  || { tail -5 $(BUILD)/bench_diff.log; exit 1; }
+	cp $(BUILD)/bench_diff/bench_diff.txt runs/metal/bench_diff.txt
+	@grep '^==' runs/metal/bench_diff.txt

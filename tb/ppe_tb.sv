@@ -116,6 +116,8 @@ module ppe_tb;
   string        test_name;
   longint       seed;
   bit           judging;
+  // +trace prints every context that leaves and every ring read, for comparing two runs; it changes no check
+  bit           trace = $test$plusargs("trace");
   int           errors;
 
   longint core_cycle;
@@ -310,6 +312,10 @@ module ppe_tb;
       fail($sformatf("context %0d from cycle %0d, flow %h, length %0d, profile %0d: %s", item.number, item.cycle,
                      flow_index(item.first[127:0]), item.first[LENGTH_LSB +: 16], item.first[PROFILE_LSB +: 4], report));
     outputs.push_back(out_data);
+    if (trace)
+      $display("TRACE out %0d flow %h time %h length %0d profile %0d color %0d packets %0d bytes %0d", item.number,
+               flow_index(item.first[127:0]), item.time_stamp, item.first[LENGTH_LSB +: 16], item.first[PROFILE_LSB +: 4],
+               out_data[COLOR_LSB +: 2], out_data[PACKETS_LSB +: 24], out_data[BYTES_LSB +: 40]);
     contexts_out++;
     if (cycle >= window_start && cycle < window_end) window_count++;
     second_due = 1;
@@ -727,6 +733,7 @@ module ppe_tb;
     ring_command(op, index, stimulus.next(), change);
     wait_closed(change);
     ring_transact(OP_RESULT, '0, stimulus.next(), STATUS_OK, value);
+    if (trace) $display("TRACE read op %0d index %0d %s: %h", op, index, name, value);
     if (!change.allows(value)) fail($sformatf("%s: read %h, expected%s", name, value, change.allowed_text()));
   endtask
 
