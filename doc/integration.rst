@@ -15,8 +15,9 @@ The 1,200 MHz grade
 -------------------
 
 Release 2.0 is the block's 1,200 MHz grade, ``core_clk`` at 0.833 ns,
-release 2.1 replaces it with the power recovered (see `Release 2.1`_), and
-release 2.2 adds spare cells to release 2.1 (see `Release 2.2`_). It drops
+release 2.1 replaces it with the power recovered (see `Release 2.1`_),
+release 2.2 adds spare cells to release 2.1 (see `Release 2.2`_), and release
+2.3 changes two rules of the function in metal alone (see `Release 2.3`_). It drops
 into release 1.1's place, and the following are the same in both grades:
 
 * the abstract (``views/redondo_ppe_1200/redondo_ppe.lef`` equals
@@ -55,6 +56,100 @@ The chip must take the timing views of the grade that it runs: release 1.1's
 models close at 941 ps, and the grade's constraints hold every one-cycle bound
 at 833 ps.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 changed in metal and vias alone, the first change
+made with the grade's spare cells. Every cell of release 2.2, fill included,
+keeps its master, place and orientation, and no cell is added or removed
+(sign-off ``frozen`` against release 2.2's final DEF, run 51). For the chip
+the change is this:
+
+* Function. A policed context whose profile has rate zero never refills: in
+  release 2.2 an elapsed time of 2^31 ticks or more gave a full bucket at
+  every rate, so a flow on a rate-zero profile, which gives it a one-time
+  allowance and must then hold it red, turned green again after 2^31 idle
+  ticks.
+  Nonzero rates keep every rule of release 2.2. ``STATS_READ`` index 3
+  reads the revision word ``0x0000_0203`` (bits 15:8 major 2, bits 7:0 minor
+  3), where earlier releases read zero, so that software can tell whether
+  rate zero is safe; indexes 4 to 1023 still read zero. The interface
+  specification gives both rules beside those of releases 1.1 and 2.2.
+* No pin, port, outline, clock or clock-tree change. The LEF equals release
+  1.1's byte for byte and the pin order is release 1.1's. The cycle
+  behaviour, latency, throughput, the macro port gates, the scan chains and
+  the shift mode are release 2.2's. The ten ``elapsed_full`` registers that
+  the change leaves without a load stay on their scan chains, so chain
+  lengths and the flush are unchanged.
+* The timing views of release 2.3 replace release 2.2's. Only the 69 nets
+  routed again differ. The clock arrivals, the port registers' spread and the
+  model check equal release 2.2's, and the port slack at SS is within 1 ps of
+  it: +133.6 ps on the west inputs, +119.4 ps on the east outputs and
+  +53.1 ps on the timestamp (run 51). Power at the workload stays 130.5 mW.
+  The 21 cells below draw their leakage and the ``elapsed_full`` registers
+  their clock power, as in release 2.2.
+
+Thirteen endpoints change: the D pins of the ten engines' ``product_saturated``
+registers and of ``command_result`` bits 0, 1 and 9. Eighteen spares were
+taken, each the nearest unused one of its master measured along the routing
+grid from the cells that it joins (the distance is the sum over those cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - Spares
+     - Region
+     - Distance um
+     - Use
+   * - 10 ``NOR2x1``, groups 022, 042, 052, 062, 081, 082, 072, 040, 032
+       and 030
+     - counter cluster (022), engine ring
+     - 28.24, 4.97, 20.52, 16.58, 29.97, 35.53, 17.93, 19.60, 11.39, 34.07
+     - the flag of engines 0 to 9 in that order, ``elapsed_big`` and
+       ``rate_nonzero`` as the NOR of their registers' ``QN``
+   * - 2 ``AO22x1``, groups 003 and 004
+     - ingress strip
+     - 10.26, 43.69
+     - ``STATS_READ`` of index 3 in the result cycle, from three existing
+       decode nets of the control unit
+   * - 3 ``AO22x1``, groups 008, 005 and 007
+     - ingress strip
+     - 40.82, 13.34, 30.51
+     - that term ORed into ``command_result`` bits 0, 1 and 9
+   * - 3 ``TIEHIx1``, groups 008, 005 and 007
+     - ingress strip
+     - in the group
+     - the high input of each of those ORs
+
+``runs/metal/spares_taken.rpt``, written by ``scripts/metal_patch``, lists
+each spare with its group, master, distance and nets. The spares left, by
+region (``make check-spares-1200``, run 51), and the farthest any register
+now lies from a group that is still whole:
+
+=================  ======  =====  ============  ====================
+Region             In use  Left   Whole groups  Reach to whole group
+=================  ======  =====  ============  ====================
+ingress strip      8       184    7 of 12       23.71 um
+counter cluster    1       191    11 of 12      18.20 um
+engine ring        9       1,111  61 of 70      15.98 um
+policer cluster    0       192    12 of 12      20.79 um
+around delay line  0       256    16 of 16      7.94 um
+egress strip       0       192    12 of 12      8.10 um
+=================  ======  =====  ============  ====================
+
+Each group holds two ``NOR2x1``, and one of them is left in every group, so
+every master but ``AO22x1`` and ``TIEHIx1`` is still found in every group.
+Those two are gone from the ingress strip's groups 003, 004 (``AO22x1``
+only), 005, 007 and 008; a later change of the control unit's result path
+finds its next ``AO22x1`` in the strip's other seven groups.
+
+Twenty-one cells are left without a functional load and stay in the layout:
+the ten ``elapsed_full`` registers (``SDFHx1``, one ``SDFHx2`` in engine 5,
+still clocked and on their scan chains), the ten ``OAI21`` cells that formed
+each engine's old flag, and ``hold11812``, a hold buffer on engine 3's old
+flag path.
+
 Release 2.2
 -----------
 
@@ -68,16 +163,16 @@ clock tree, the timing views and the figures below are release 2.2's own.
 Each spare group holds 16 cells in two adjacent rows, 7.72 um of row and
 2.09 um2 in all:
 
-========================================  =========  ===========================================
-Cells                                     Threshold  Use
-========================================  =========  ===========================================
-2 ``INVx2``, 2 ``BUFx4``                  SLVT       polarity, a repaired or split net
-2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, SLVT       an added term in a next state or an enable;
-``OAI22x1``, ``AO22x1``                              ``AO22x1`` with an inverter is a select
-``XOR2x1``                                SLVT       a compare or parity bit
-2 ``SDFHx1``                              RVT        a flag or a retimed bit in a register
-``TIELOx1``, ``TIEHIx1``                  RVT        the group's ties, and constants
-========================================  =========  ===========================================
+===========================================  =========  ===========================================
+Cells                                        Threshold  Use
+===========================================  =========  ===========================================
+2 ``INVx2``, 2 ``BUFx4``                     SLVT       polarity, a repaired or split net
+2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``,    SLVT       an added term in a next state or an enable;
+``OAI22x1``, ``AO22x1``                                 ``AO22x1`` with an inverter is a select
+``XOR2x1``                                   SLVT       a compare or parity bit
+2 ``SDFHx1``                                 RVT        a flag or a retimed bit in a register
+``TIELOx1``, ``TIEHIx1``                     RVT        the group's ties, and constants
+===========================================  =========  ===========================================
 
 Every instance is named ``spare_gNNN_CELL_K`` (for example
 ``spare_g047_ao22x1_0``), and ``spare_*`` is the one pattern that the scan
@@ -98,9 +193,9 @@ detailed placement step lists every spare with its place in
 Region             Groups   Grid                                          Reach bound
 =================  =======  ============================================  ===========
 ingress strip      12       one column, a group every 10.3 um             12 um
-counter cluster    12       27.4 x 20.5 um, channels and middle band     25 um
+counter cluster    12       27.4 x 20.5 um, channels and middle band      25 um
 engine ring        70       12.8 x 12.3 um                                12 um
-policer cluster    12       27.4 x 20.5 um, as the counter cluster       25 um
+policer cluster    12       27.4 x 20.5 um, as the counter cluster        25 um
 around delay line  16       9.7 x 12.3 um, points on a macro dropped      12 um
 egress strip       12       one column east of the delay line             12 um
 =================  =======  ============================================  ===========

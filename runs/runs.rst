@@ -98,6 +98,8 @@ run    content                      stage       WNS       TNS       hold    over
        cc60343
 50     release 2.2, commit          sign-off    +33.1     0         +5.7    0         0      10,839   r13
        cc60343, ``--release``
+51     release 2.3, change in       sign-off    +33.2     0         +5.7    0         0      10,839   r14
+       metal, ``--record``
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -148,3 +150,7 @@ that candidate. Run 48, a clean clone of it, stopped when release 1.1's part of 
 the grade's spare list. Run 49 ran ``make signoff-1200`` and then ``make signoff`` in a clean clone
 of commit cc60343 with nothing else running, and run 50 is the release run of release 2.2, beside CI on the
 same commit.
+
+Run 51 concerns release 2.3, the grade's first change in metal alone. It built releases 1.0, 1.1 and 2.2
+and the change in the working build, ran a whole sign-off with ``--record`` on the changed layout and the
+project's own checks, the spare what-if and the bench difference on the same build.

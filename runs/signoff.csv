@@ -33,7 +33,7 @@ redondo_ppe_1200,latency_spread,0
 redondo_ppe_1200,max_delays_ns,0.833
 redondo_ppe_1200,period_ns,0.833
 redondo_ppe_1200,power_mw,130.493
-redondo_ppe_1200,setup_slack_ns,0.03312
-redondo_ppe_1200,synth_cells,51287
+redondo_ppe_1200,setup_slack_ns,0.033178
+redondo_ppe_1200,synth_cells,51455
 redondo_ppe_1200,timed_endpoints,59812
-redondo_ppe_1200,wire_length_um,597704
+redondo_ppe_1200,wire_length_um,597910

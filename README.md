@@ -5,13 +5,14 @@ context it hashes the 128-bit flow key to one of 1,024 flows, updates that flow'
 its policer, and writes the new counts and the policer color into the first beat. Contexts leave in order, each
 after exactly 12 cycles, at up to one context every two cycles. It comes in two speed grades with the same
 ports, pins, outline and cycle behaviour: 531 million contexts per second at 1,062.5 MHz (release 1.1) and
-600 million at 1,200 MHz (release 2.2, which carries spare cells for changes in metal alone, on release 2.1,
-which draws 129.7 mW at the workload where release 2.0 drew 230.1 mW). Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
+600 million at 1,200 MHz (release 2.3, the first change in metal alone on release 2.2, which carries spare
+cells for such changes, on release 2.1, which draws 129.7 mW at the workload where release 2.0 drew 230.1 mW). Ten engines share two tables of eight 128x64 register-file banks through a token that visits them in context
 order. The block is implemented flat in ASAP7 with 22 macros.
 
 ![Routed layout of the 1,200 MHz grade, 254 x 127 um](runs/layout_1200.png)
 
-The routed layout above is drawn by `make picture-final-1200` from the final DEF of the 1,200 MHz grade, and
+The routed layout above is drawn by `make picture-final-1200` from the final DEF of the 1,200 MHz grade
+(release 2.3), and
 [runs/layout.png](runs/layout.png) by `make picture-final` from release 1.1's. Both have the same regions, west to east:
 ingress, counter table banks, engine ring, policer table banks, delay line and egress. The map below, drawn by
 `make spare-map-1200`, shows release 2.2's spare groups in red over the macros (grey) and the registers (blue).
@@ -19,6 +20,70 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 ![Spare groups of release 2.2](runs/spares_1200.png)
 
 ## Status
+
+### Release 2.3, 1,200 MHz
+
+Release 2.3 is release 2.2 changed in metal and vias alone, on release 2.2's routed database and with its
+spare cells. It changes two rules of the function:
+
+| change | release 2.2 | release 2.3 |
+|---|---|---|
+| a policed context whose profile has rate zero | an elapsed time of 2^31 ticks or more gives a full bucket at every rate | a rate of zero never refills; nonzero rates keep every rule of release 2.2 |
+| `STATS_READ` index 3 | reads zero | reads the revision word `0x0000_0203`; indexes 0 to 2 unchanged, 4 to 1023 still zero |
+
+A rate-zero profile gives a flow a one-time allowance and must then hold it red, and software reads the
+revision word to know whether rate zero is safe. The RTL changes in `ppe_refill` (each engine's saturation
+flag is `elapsed_big & rate_nonzero`) and `ppe_control` (the statistics select). Releases 1.0, 1.1 and 2.2
+read release 2.2's two files from `release/2.2/`. Ports, pins, pin order, outline, clock tree, macro gates,
+cycle behaviour and the abstract (release 1.1's LEF and pin order, byte for byte) do not change.
+
+`make gds-1200` builds release 2.2's layout and then the change: the new RTL synthesized again
+(`metal_synth`); `scripts/metal_patch`, which takes the new functions of the 13 changed endpoints (the D pins
+of the ten `product_saturated` registers and of `command_result` bits 0, 1 and 9) and maps them onto the
+nearest unused spares; eqcheck, which proves the patched netlist equal to the new synthesis before any wire
+is routed (`metal_proof`, EQUIVALENT); and `flow/metal.tcl`, which applies the patch, routes the 69 touched
+nets again on M1 to M7 and writes the final database, DEF, netlist, SPEF and GDS. It took 18 spares (10
+`NOR2x1`, 5 `AO22x1`, 3 `TIEHIx1`) and left 21 cells without a functional load (the ten `elapsed_full`
+registers, ten `OAI21` and one hold buffer), listed in the [integration notes](doc/integration.rst),
+Release 2.3. [runs/r14_metal_change.rst](runs/r14_metal_change.rst) gives the stage, the spares and their
+distances, the bench difference by test and the before and after against release 2.2, and
+[runs/metal/](runs/metal/) the report excerpts and the pictures of the change.
+
+![The change on the routed layout: taken spares red, the cells that they join white, the wires routed again yellow](runs/metal/change_1200.png)
+
+The figures below come from run 51, a whole sign-off run with `--record` on the release 2.3 layout (final
+DEF MD5 ce1eeee9) that ended in SIGNOFF PASS with 31 passed, and from the project's own checks on the same
+build (excerpts in [runs/metal/](runs/metal/)).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| function | the bench on RTL and both netlists of release 2.3; release 1.1 by its rules | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 51 |
+| coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 51 |
+| mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants`, run 51 |
+| faults | every fault caught | 19 of 19, among them rate zero refilling (time run), one engine's flag stuck low in the final netlist (gatesim, time run) and one revision bit wrong (malformed run) | sign-off `faults`, run 51 |
+| equivalence | the final netlist equals the RTL synthesized again | equal; the patched netlist proved EQUIVALENT before routing | sign-off `equiv`, `make metal-proof-1200`, run 51 |
+| base layers | against release 2.2's final DEF: 0 cells added, removed, resized or moved | 0 changes in ports, pins, pin order, outline, clock tree and base layers; 69 nets routed again | sign-off `frozen`, the stage's `finish.rpt`, run 51 |
+| setup at SS, 5% OCV, every mode | 0 ps or more | +33.2 ps func, +580.2 ps shift | sign-off `slack`, run 51 |
+| setup at TT and FF | 0 ps or more | +133.1 ps and +176.2 ps | sign-off `slack`, run 51 |
+| hold at SS, TT and FF | 0 ps or more | +26.1, +15.5 and +5.7 ps | sign-off `slack`, run 51 |
+| ECO paths (through a taken spare), flow timer | 0 ps or more | setup at SS +47.9 ps, hold at FF +23.1 ps | `flow/metal.tcl` reports, run 51 |
+| port budgets 425, 470 and 515 ps | met | +133.6 ps west, +119.4 ps east, +53.1 ps timestamp | sign-off timer table and `slack`, run 51 |
+| port registers from the mean clock arrival | at most 41.65 ps | 15.3 ps at SS, 11.5 at TT, 9.4 at FF | sign-off `clocks`, run 51 |
+| macro clock pins from the registers' mean | within 10 ps late | -27.4 to +6.2 ps at SS, -17.1 to -1.5 ps at FF | `make macro-clocks-1200`, run 51 |
+| worst macro input hold at FF | 0 ps or more | +13.7 ps | `make macro-clocks-1200`, run 51 |
+| SLVT share of cells | at most 35% | 12.2% synthesized, 9.4% final | `scripts/check_slvt`, run 51 |
+| static drop per rail | at most 3% | VDD 2.28%, VSS 1.86% (estimate) | sign-off `ir`, run 51 |
+| power at the workload, TT | at most 150 mW | 130.5 mW (release 2.2: 130.5 mW) | sign-off `power`, run 51 |
+| bank read, request to data register | at most 6 cycles, equal | 6 cycles for all 16 banks | `scripts/check_bank_depth`, run 51 |
+| first beat out after first beat in | 12 cycles, equal | 12 in every run, spread 0 | bench figures, sign-off `goals`, run 51 |
+| throughput | 500 contexts per 1,000 cycles | 500 | bench `contexts_per_kcycle`, run 51 |
+| Liberty model against flat timing | within 5 ps | 3.4 ps at SS, 2.7 at TT, 2.9 at FF | `make check-model-1200`, run 51 |
+| spares | in use and left by region, reach left | in use: ingress 8, counter cluster 1, engine ring 9; 2,126 left; reach to a whole group at most 23.71 um (ingress) | `make check-spares-1200`, run 51 |
+| utilization after routing | reported | 51.7% (release 2.2: 51.7%) | `scripts/check_utilization` on the final DEF, run 51 |
+
+Release 2.3's hand-off views are in `views/redondo_ppe_1200/` (`make views-1200`; `make check-views-1200`
+and `make check-model-1200` pass, run 51). The spare what-if of release 2.2 still misses on four policer
+update endpoints (listed below), unchanged by the change.
 
 ### Release 2.2, 1,200 MHz
 
@@ -28,7 +93,9 @@ SIGNOFF PASS with 32 passed and nothing open (run 50), as it had on the first ca
 nothing else running, `make signoff-1200` rebuilt release 1.0, release 1.1 and the grade with the final
 DEFs of the working build (MD5 e9ec1af5, dd8c6e7f and 4bbc5825) and passed 14 of its 15 steps in 78.8
 minutes, the failed step being the listed what-if miss below, and `make signoff` then passed all 12 steps
-of release 1.1 in 62.1 minutes (run 49). Release 2.1 is rebuilt by `git checkout 4f52778 && make
+of release 1.1 in 62.1 minutes (run 49). Release 2.2 is rebuilt and signed off by `git checkout cc60343 &&
+make signoff-1200`; in this checkout `make GRADE=1200 gds-2.2` builds its layout from release 2.2's two files
+in `release/2.2/`, as the start of release 2.3. Release 2.1 is rebuilt by `git checkout 4f52778 && make
 signoff-1200`, and release 2.0 by `git checkout 3a8592e && make signoff-1200`.
 
 Release 2.2 is release 2.1 with 134 spare cell groups, so that a later change of function can be made in
@@ -185,9 +252,11 @@ by `make signoff` (run 11, [runs/r08_release.rst](runs/r08_release.rst)). In thi
 builds its layout from its own ring node, kept in `release/1.0/`, and the 1.1 stages start from that
 database. `git checkout 6aff44e && make signoff` rebuilds and signs off release 1.0 as released.
 
-The RTL of release 1.1 differs from the current RTL in `ppe_engine.sv` (since release 2.0) and in the two
-macro wrappers, the table, the delay line, the egress, the ingress and the top (since release 2.1). Its copies
-of these files are kept in `release/1.1/` and named by `design.json`, so `make signoff` in this checkout still
+The RTL of release 1.1 differs from the current RTL in `ppe_engine.sv` (since release 2.0), in the two
+macro wrappers, the table, the delay line, the egress, the ingress and the top (since release 2.1), and in
+`ppe_refill.sv` and `ppe_control.sv` (since release 2.3). Its copies of the first eight files are kept in
+`release/1.1/`, the last two are release 2.2's copies in `release/2.2/`, and `design.json` names them, with
+the bench's release 1.1 rules (`PPE_RULES` 11), so `make signoff` in this checkout still
 rebuilds release 1.0, applies the ECO and signs off release 1.1 with the same final DEF, and
 `git checkout 81c0820 && make signoff` does the same as released. Since release 2.1 release 1.1's timing
 models carry its leakage in one more attribute, and nothing else in its views changed.
@@ -246,10 +315,21 @@ What stays open, each with its reason in the documents named:
   gates. Its idle and quarter-rate figures come from the project's own stimulus, and the review of its RTL
   change was a lockstep simulation against release 2.0's RTL, not a formal proof.
 - A spare select does not fit in time in the engines' worst update paths of release 2.2 (design review E1):
-  the what-if misses by 2.0 to 11.5 ps on the five worst policer update endpoints and by 6.4 ps on one
-  counter update endpoint, so `make signoff-1200` counts `spare-whatif` as failed. The what-if is a timer
-  estimate on the update classes alone, and the reach is measured to a group's box
-  ([runs/r13_spare_cells.rst](runs/r13_spare_cells.rst)).
+  the what-if misses by 0.6 to 3.9 ps on four of the five worst policer update endpoints (by 0.6 to 2.0 ps
+  with the best of the three nearest spares), and the five worst counter update endpoints keep +5.2 to
+  +40.8 ps, so `make signoff-1200` counts `spare-whatif` as failed. Release 2.3 leaves these figures as they
+  were (run 51, `runs/metal/run51_whatif.rpt`). The what-if is a timer estimate on the update classes alone,
+  and the reach is measured to a group's box ([runs/r13_spare_cells.rst](runs/r13_spare_cells.rst)).
+- Release 2.3 leaves 21 cells without a functional load (ten `elapsed_full` registers, still clocked and on
+  their scan chains, ten `OAI21` and one hold buffer), and took the `AO22x1` and `TIEHIx1` of five ingress
+  strip groups: the farthest ingress register now lies 23.71 um from a group that is still whole
+  (release 2.2: 9.88 um to any group), and the `AO22x1` chain of the revision word spans 43.7 um of the
+  strip ([runs/r14_metal_change.rst](runs/r14_metal_change.rst)).
+- `scripts/metal_patch` finds the changed endpoints and checks its patch by 32,768 random vectors, which is
+  a screen and not a proof; the proof is eqcheck's before routing and sign-off `equiv` after. Release 1.1's
+  difference step, `scripts/eco_diff`, repeats one 256-bit random pattern across its 2,048-bit words, so
+  it applies only 256 distinct vectors; it is left as it is, since changing it would change release 1.1's
+  final DEF, and `scripts/metal_patch` draws its own random bits.
 
 The one list of open items is `tb/pending`, which sign-off reads for both configurations; it holds no row.
 
@@ -261,7 +341,7 @@ The one list of open items is `tb/pending`, which sign-off reads for both config
 | [doc/interface.rst](doc/interface.rst) | ports, context format, register ring, commands, resets and collisions |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | integration notes and hand-off views |
-| [views/](views/) | hand-off views of release 1.1 and, in `views/redondo_ppe_1200/`, of release 2.2: abstract, timing models with leakage, constraints by mode and corner, pin order |
+| [views/](views/) | hand-off views of release 1.1 and, in `views/redondo_ppe_1200/`, of release 2.3: abstract, timing models with leakage, constraints by mode and corner, pin order |
 | [model/README.rst](model/README.rst) | protocol models |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 | [runs/](runs/) | run table, run records and sign-off report excerpts |
@@ -286,7 +366,9 @@ through global placement with its constraint, macro and supply checks, the equiv
 the release 1.0 RTL, `signoff run --early` on the synthesized netlist and the placed layout, the floorplan,
 utilization, SLVT and bank-depth checks, and then the 1,200 MHz grade's flow through detailed placement,
 where its spares are made, with the same `--early` runs and checks and `scripts/check_spares` on the placed
-layout.
+layout, and on to release 2.3's change: the proof of the patched netlist before routing, the same proof seen
+to fail on a wrong patch, and `scripts/check_spares` with the list of spares in use on the final layout.
+The bench runs under release 1.1's rules (`design.json`) and release 2.3's (`design_1200.json`).
 
 Other targets:
 
@@ -296,8 +378,12 @@ Other targets:
 | `make gds-1.0` | release 1.0: scan stitching, clock trees, routing, routed repair, fill, final netlist, DEF and GDS |
 | `make gds` | release 1.1: release 1.0, then release 1.1's RTL synthesized again, the netlist difference, the patch placed and routed on the release 1.0 database, fill, final netlist, DEF and GDS under `eco_final/` |
 | `make signoff` | release 1.0 and the ECO from a clean checkout, the views, a whole `signoff run` and the project's own checks |
-| `make gds-1200` | the 1,200 MHz grade from its RTL to GDS under `build/redondo_ppe_1200/`, with release 1.1's pins |
-| `make signoff-1200` | release 1.1's layout (for the abstract comparison), the grade's layout and views, a whole `signoff run` of the grade and the project's own checks |
+| `make gds-1200` | the 1,200 MHz grade: release 2.2's layout from its RTL (`final/`), then release 2.3's change in metal (`metal_synth/`, `metal_patch/`, `metal_edit/`, `metal_proof/`, `metal/`), with release 1.1's pins |
+| `make GRADE=1200 gds-2.2` | release 2.2's layout and GDS alone |
+| `make metal-proof-1200`, `make test-metal-proof-bad-1200` | the proof of the patched netlist against release 2.3's synthesis before routing, and the proof seen to fail on a wrong patch |
+| `make bench-diff-1200` | the bench on release 2.2's RTL under its rules against release 2.3's RTL under its own, every context and ring read compared by test (`runs/metal/bench_diff.txt`) |
+| `make metal-map-1200` | pictures of the change on the routed layout (`runs/metal/change_1200*.png`) |
+| `make signoff-1200` | release 1.1's layout (for the abstract comparison), release 2.2's layout and release 2.3's change, the views, a whole `signoff run` of the grade and the project's own checks |
 | `make views-1200`, `make check-views-1200`, `make check-model-1200` | the grade's views, their read-back with the LEF and pin order compared to release 1.1's, and the model check |
 | `make GRADE=1200 TARGET` | any other target for the grade |
 | `make views` | hand-off views under `build/redondo_ppe/views/`: GDS, LEF, netlist, pin order, and Liberty, SPEF and plain SDC at SS, TT and FF |
