@@ -302,6 +302,41 @@ caught by the time run, ``revision_bit_wrong`` by the malformed run (statistic
 moved from its spare's output to the group's low tie in the final DEF) by gatesim of the time run on the
 final netlist, context 63, engine 3's rate-1 case.
 
+Release
+-------
+
+Run 52, ``signoff run signoff/redondo_ppe_1200.toml --release`` on commit
+110a225, ended in SIGNOFF PASS with nothing open, the record held to run 51's
+figures (``runs/metal/run52_release_verdict.txt``)::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS redondo_ppe_1200: 32 passed; not applicable: antenna, levels
+
+CI (``.ci/run`` in a clean clone with an empty home) passed 20 of 20 steps on
+the same commit in 14.7 minutes beside the release run (run 54,
+``runs/metal/run54_ci.txt``), among them ``metal-proof-1200``,
+``test-metal-proof-bad-1200`` and ``check-spares-1200``.
+
+Run 53 cloned commit 110a225 and ran ``make signoff-1200`` and then ``make
+signoff`` with nothing else running on the machine
+(``runs/metal/run53_clean_clone.txt``):
+
+=====================  ==========  =======  ===================================
+Target                 Steps       Minutes  Final DEF (MD5)
+=====================  ==========  =======  ===================================
+``make signoff-1200``  14 of 15    80.5     release 1.0 e9ec1af5, release 1.1
+                                            dd8c6e7f, release 2.2 4bbc5825,
+                                            release 2.3 ce1eeee9
+``make signoff``       12 of 12    31.7     release 1.0 e9ec1af5, release 1.1
+                                            dd8c6e7f
+=====================  ==========  =======  ===================================
+
+All four final DEFs equal the working build's. The grade's sign-off in the
+clone passed with 31 (lock is not applicable outside the project's checkout),
+and the one failed step is ``spare-whatif``, with the same four misses as
+run 51. Release 1.1's sign-off runs its bench under release 1.1's rules.
+
 Not checked
 -----------
 

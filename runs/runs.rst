@@ -100,6 +100,11 @@ run    content                      stage       WNS       TNS       hold    over
        cc60343, ``--release``
 51     release 2.3, change in       sign-off    +33.2     0         +5.7    0         0      10,839   r14
        metal, ``--record``
+52     release 2.3, commit          sign-off    +33.2     0         +5.7    0         0      10,839   r14
+       110a225, ``--release``
+53     clean clone, commit          sign-off    +33.2     0         +5.7    0         0      10,839   r14
+       110a225
+54     CI, commit 110a225           ECO proof   n/a       n/a       n/a     n/a       n/a    n/a      r14
 =====  ===========================  ==========  ========  ========  ======  ========  =====  =======  ============
 
 Run 4 failed only the static drop (6.16%). Runs 5 to 7 ended in SIGNOFF PASS, run 6 by ``make signoff`` from a
@@ -153,4 +158,6 @@ same commit.
 
 Run 51 concerns release 2.3, the grade's first change in metal alone. It built releases 1.0, 1.1 and 2.2
 and the change in the working build, ran a whole sign-off with ``--record`` on the changed layout and the
-project's own checks, the spare what-if and the bench difference on the same build.
+project's own checks, the spare what-if and the bench difference on the same build. Run 52 is the release
+run of release 2.3, and run 54 is CI on the same commit beside it. Run 53 ran ``make signoff-1200`` and then
+``make signoff`` in a clean clone of that commit with nothing else running.

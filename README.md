@@ -23,6 +23,14 @@ ingress, counter table banks, engine ring, policer table banks, delay line and e
 
 ### Release 2.3, 1,200 MHz
 
+Release 2.3 is commit 110a225. `signoff run signoff/redondo_ppe_1200.toml --release` on it ended in
+SIGNOFF PASS with 32 passed and nothing open (run 52). In a clean clone of it, with nothing else running,
+`make signoff-1200` rebuilt release 1.0, release 1.1, release 2.2 and the change with the final DEFs of the
+working build (MD5 e9ec1af5, dd8c6e7f, 4bbc5825 and ce1eeee9) and passed 14 of its 15 steps in 80.5
+minutes, the failed step being the listed what-if miss below, and `make signoff` then passed 12 of 12 steps of
+release 1.1, under its own rules, in 31.7 minutes (run 53). CI passed 20 of 20 steps on the same commit in
+14.7 minutes (run 54).
+
 Release 2.3 is release 2.2 changed in metal and vias alone, on release 2.2's routed database and with its
 spare cells. It changes two rules of the function:
 
@@ -57,7 +65,7 @@ build (excerpts in [runs/metal/](runs/metal/)).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| function | the bench on RTL and both netlists of release 2.3; release 1.1 by its rules | 16 of 16, gatesim 24 of 24 | sign-off `bench`, `gatesim`, run 51 |
+| function | the bench on RTL and both netlists of release 2.3; release 1.1 by its rules | 16 of 16, gatesim 24 of 24; release 1.1 in `make signoff`, 12 of 12 steps | sign-off `bench`, `gatesim`, run 51; run 53 |
 | coverage | 90% lines and branches | 99.0% lines, 98.7% branches | sign-off `coverage`, run 51 |
 | mutants, default draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants`, run 51 |
 | faults | every fault caught | 19 of 19, among them rate zero refilling (time run), one engine's flag stuck low in the final netlist (gatesim, time run) and one revision bit wrong (malformed run) | sign-off `faults`, run 51 |
