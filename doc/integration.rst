@@ -25,7 +25,7 @@ into release 1.1's place, and the following are the same in both grades:
   outline of 254.88 x 127.44 um
 * the cycle behaviour at the ports: the first beat out 12 cycles after the first
   beat in, one context every two cycles, and the same results for the same
-  inputs
+  inputs apart from the two rules that release 2.3 changes
 * the register ring, its 10 ns clock, its commands and its reset behaviour
   (release 1.1's)
 * the port budgets of 425, 470 and 515 ps and the ring and scan budgets of 4 ns
@@ -499,8 +499,10 @@ The controller must keep these rules:
 * A command that was in progress when a ring reset arrived may or may not
   have taken effect, and it is not acknowledged. The controller must repeat
   it, which is harmless because every command can be repeated.
-* A node refuses a command as busy while an earlier one has not finished,
-  also across a ring reset.
+* A node refuses a command as busy while an earlier one has not finished.
+  After a ring reset it is busy only until the core's acknowledge has fallen,
+  and the core finishes a command that it had started before it starts the
+  next.
 * A counter read waits for a cycle without a first beat at the context input,
   so it does not complete while a stream of malformed first beats lasts. The
   controller's time-out must allow for this.

@@ -602,8 +602,8 @@ Ring reset alone
   that keeps ``ring_in_valid`` high holds the node waiting until it leaves a
   cycle idle.
 * ``busy``, ``done`` and ``last_op`` return to zero, except that ``busy`` stays
-  high until the core's acknowledge of an earlier command has fallen. No new
-  request is raised before then.
+  high until the core's acknowledge of an earlier command has fallen, within
+  three ``ring_clk`` cycles of A3. No new request is raised before then.
 * The command fields and the result register keep their values. The core
   takes the command fields once, when it starts a command, so a command that
   has started never sees the fields of a later one.
